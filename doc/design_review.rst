@@ -1,0 +1,149 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst : review findings, fixes and covering runs
+.. ---------------------------------------------------------------------------
+
+==========================
+Appleby-MAPS Design Review
+==========================
+
+1 Review
+========
+
+The block specification was reviewed before the RTL was written, by working
+concrete cases through it step by step and recomputing its budgets. Only
+faults shown with a failing case were kept. The first review sorted its
+findings into ordinary operation (R-O), budgets (R-B), and limits, errors and
+mode changes (R-L). A second review of the revised specification found the
+cases S-1 to S-5. Every fix is now part of the Appleby-MAPS Block
+Specification or the Appleby-MAPS Interface Specification.
+
+2 Findings
+==========
+
+Table 1 gives each finding with its failing case, its severity, its fix and
+the testbench run or layout run that covers it. A bench run is named by its
+plusargs, as the sign-off names it.
+
+.. table:: Table 1. Review findings
+
+   +------------+------------------------------------+----------+----------------------------------------+------------------------------------+
+   | Id         | Failing case                       | Severity | Fix                                    | Covered by                         |
+   +============+====================================+==========+========================================+====================================+
+   | R-O1       | A request in the input register or | serious  | req_ready falls at the trigger, and    | bench run test=review_a: requests  |
+   |            | FIFO at the trigger waited about   |          | the parser completes every beat        | at T-1, T and T+1 and a full FIFO  |
+   |            | 550 cycles and was added only      |          | accepted before it ahead of the pass.  | at the trigger, each counted in    |
+   |            | during emission, so the pass read  |          | The cut-off is specified at the pins   | the stated MAP set                 |
+   |            | a pending count of 0 for it.       |          | with an either-outcome window.         |                                    |
+   +------------+------------------------------------+----------+----------------------------------------+------------------------------------+
+   | R-B1       | Read data at 6.83 ns against a     | serious  | dout1 is captured beside the macro at  | bench run test=review_a:           |
+   |            | write due at 12.02 ns left 5.19 ns |          | edge 1, the add has the next full      | back-to-back and one-apart         |
+   |            | for SRAM clock skew, wire, a       |          | cycle and the write is at edge 2. The  | requests to one flow. Placed       |
+   |            | bypass mux, a 16-bit add and the   |          | bypass covers the two previous writes. | timing of the capture and write    |
+   |            | write select, a slack of +1.1 to   |          |                                        | paths, in the placement run record |
+   |            | -0.5 ns at ss.                     |          |                                        |                                    |
+   +------------+------------------------------------+----------+----------------------------------------+------------------------------------+
+   | R-B2       | The 0.04 ns transition limit of    | serious  | A driver is placed by script beside    | slew at every SRAM input pin at    |
+   |            | the 220 SRAM address, mask and     |          | each pin, with halos of a few um on    | ss_100C_1v60 and ff_n40C_1v95      |
+   |            | chip-select pins is out of reach.  |          | pin edges. The flow reads a copy of    | after routing, in the routing run  |
+   |            | buf_8 gives 59 ps and clkbuf_8 74  |          | the view without the limit, and pins   | record                             |
+   |            | ps into a bare pin.                |          | that still miss are listed under       |                                    |
+   |            |                                    |          | [[timing.macro_pin]] and held to the   |                                    |
+   |            |                                    |          | SDC's limit.                           |                                    |
+   +------------+------------------------------------+----------+----------------------------------------+------------------------------------+
+   | R-L1       | With offsets at 70 and 58 and      | serious  | A table is applied as one unit between | bench run test=review_a: a table   |
+   |            | class 1 cut to 10 flows, flows 170 |          | builds, and only if first[0] is 0, the | change with offsets above 0 and an |
+   |            | to 179 were read twice, 12 cycles  |          | entries do not decrease and first[7]   | empty class, every flow read once  |
+   |            | apart and inside the 25-cycle      |          | is at most 512. Each write sets every  | per pass in class order. bench run |
+   |            | write-back latency. They were      |          | offset to 0. The token stage takes the | test=config: a rejected table is   |
+   |            | granted twice and debited once,    |          | class from the sequencer, and the flow | acknowledged with TABLE_INVALID    |
+   |            | and flows 100 to 109 got nothing.  |          | word no longer holds it.               | and changes nothing                |
+   +------------+------------------------------------+----------+----------------------------------------+------------------------------------+
+   | R-O2       | A MAP lead written during emission | moderate | A configuration packet takes effect    | bench run test=review_b: a packet  |
+   |            | gave channels 1 to 15 a different  |          | only between builds. It waits at the   | of each kind during a build        |
+   |            | alloc start from channel 0.        |          | head of the FIFO until the build ends. | changes only the next MAP set      |
+   +------------+------------------------------------+----------+----------------------------------------+------------------------------------+
+   | R-O3, R-L2 | No packet carried a bucket depth.  | moderate | The class table carries a 16-bit       | bench run test=review_b: an idle   |
+   |            | An idle flow at rate 4,095 wrapped |          | bucket depth per class, with a reset   | flow refilled to its depth,        |
+   |            | its 16-bit level after 17 MAPs,    |          | value. Refill is computed in 17 bits   | pending driven to saturation and a |
+   |            | and 258 requests of 255 wrapped    |          | and clipped, pending saturates at      | request to a disabled flow         |
+   |            | the pending count.                 |          | 65,535 and requests for disabled flows |                                    |
+   |            |                                    |          | are dropped.                           |                                    |
+   +------------+------------------------------------+----------+----------------------------------------+------------------------------------+
+   | R-O4       | A flow adds at most one IE per     | moderate | The cycle budget is marked as an upper | bench run test=workload: the       |
+   |            | channel and spills once per        |          | bound, and the reachable bound is      | heaviest reachable set (FIGURE     |
+   |            | channel, so a set holds at most    |          | given beside it.                       | map_cycles) and channel 15 filled  |
+   |            | 575 IEs and no workload could      |          |                                        | to its reachable maximum           |
+   |            | reach the 1,936-beat emission of   |          |                                        |                                    |
+   |            | the cycle budget.                  |          |                                        |                                    |
+   +------------+------------------------------------+----------+----------------------------------------+------------------------------------+
+   | R-O5       | A registered map_ready reorders    | moderate | map_ready is the one unregistered      | bench run test=traffic: random     |
+   |            | beats or halves the rate, with     |          | stream input. It drives only the       | map_ready with single-cycle drops, |
+   |            | emission at 3,872 cycles and the   |          | enables of the output register and the | order and no loss. Placed timing   |
+   |            | MAP set at 4,425.                  |          | skid buffer beside its pin.            | of map_ready in func               |
+   +------------+------------------------------------+----------+----------------------------------------+------------------------------------+
+   | R-B3       | The pin map of port 1 was wrong.   | moderate | The pin map is corrected, and the      | floorplan picture with the pin     |
+   |            | addr1[8:7] lie on the bottom edge  |          | emission read addresses come from      | sides of each store, in the first  |
+   |            | and addr1[6:2] low on the right    |          | counters beside each writer.           | placement run record               |
+   |            | edge, so seven of nine             |          |                                        |                                    |
+   |            | read-address bits are at the port  |          |                                        |                                    |
+   |            | 0 corner.                          |          |                                        |                                    |
+   +------------+------------------------------------+----------+----------------------------------------+------------------------------------+
+   | R-B4       | The input register and a full      | moderate | The cycle budget gives the drain 12    | bench run test=review_a: a full    |
+   |            | 8-entry FIFO hold nine beats, the  |          | cycles, for a total of 2,494.          | FIFO at the trigger                |
+   |            | last written at cycle 11 or 12, so |          |                                        |                                    |
+   |            | the drain does not fit 8 cycles.   |          |                                        |                                    |
+   +------------+------------------------------------+----------+----------------------------------------+------------------------------------+
+   | R-L3       | An asynchronous ts_rst_n at 29.6   | moderate | The word, the valid bit and the toggle | bench run test=reset_min: ts_rst_n |
+   |            | ns cleared the 34 word flops       |          | take the synchronised reset as a       | asserted in each core cycle of a   |
+   |            | across the core's capture edge at  |          | synchronous clear and change only on   | timestamp transfer, whole          |
+   |            | 30 ns, so the core could latch     |          | ts_clk edges. A trigger lost this way  | timestamp or none                  |
+   |            | valid 1 with a partly cleared      |          | is specified.                          |                                    |
+   |            | time.                              |          |                                        |                                    |
+   +------------+------------------------------------+----------+----------------------------------------+------------------------------------+
+   | R-L4       | In shift the timestamp registers   | moderate | In shift every functional port keeps   | signoff run --early in func and    |
+   |            | run on core_clk, so a 40 ns delay  |          | its delay, given against core_clk.     | shift, with no unconstrained input |
+   |            | on ts_clk gave about -39 ns of     |          |                                        | and no crossing failure            |
+   |            | slack, or with ts_clk left out the |          |                                        |                                    |
+   |            | inputs were unconstrained.         |          |                                        |                                    |
+   +------------+------------------------------------+----------+----------------------------------------+------------------------------------+
+   | S-1        | Configuration packets queued at    | serious  | Complete packets queued at the trigger | bench run test=review_b: a         |
+   |            | the trigger had contradictory      |          | are applied during the drain, and a    | contention region change and then  |
+   |            | rules (apply or hold), which gave  |          | partial class table stays partial.     | a request, queued at the trigger   |
+   |            | wrong grants or a hang.            |          | Reservation and the loading of free    |                                    |
+   |            |                                    |          | minislots start after the drain, and   |                                    |
+   |            |                                    |          | configuration is constant from then    |                                    |
+   |            |                                    |          | on.                                    |                                    |
+   +------------+------------------------------------+----------+----------------------------------------+------------------------------------+
+   | S-2        | A full acknowledge queue at the    | serious  | Acknowledges keep leaving during the   | bench run test=review_b: a full    |
+   |            | trigger could hang the block if    |          | drain. For the acknowledge rule a MAP  | acknowledge queue with map_ready   |
+   |            | acknowledges stopped at the        |          | set begins when the drain ends.        | low at the trigger, then map_ready |
+   |            | trigger.                           |          |                                        | rises                              |
+   +------------+------------------------------------+----------+----------------------------------------+------------------------------------+
+   | S-3        | ts_rst_n asserted asynchronously   | moderate | ts_rst_n passes through two ts_clk     | bench run test=review_b: ts_rst_n  |
+   |            | and used as a synchronous clear    |          | flops without asynchronous reset, so   | asserted just before the edge that |
+   |            | could still pass a partly cleared  |          | assertion and release are both         | samples ts_build. bench run        |
+   |            | timestamp as valid.                |          | synchronous. test_mode bypasses them.  | test=reset_min                     |
+   |            |                                    |          | The two edges are part of the minimum  |                                    |
+   |            |                                    |          | reset length.                          |                                    |
+   +------------+------------------------------------+----------+----------------------------------------+------------------------------------+
+   | S-4        | A disabled flow still received     | serious  | A disabled flow gets no grant, and the | bench run test=review_b: a flow    |
+   |            | grants from its old pending count. |          | pass writes back 0 for its pending     | with pending and tokens is         |
+   |            |                                    |          | count and tokens. A FLOW_PARAM that    | disabled, gets no grant and,       |
+   |            |                                    |          | disables a flow also clears its state  | enabled again, has no old pending  |
+   |            |                                    |          | word.                                  | count                              |
+   +------------+------------------------------------+----------+----------------------------------------+------------------------------------+
+   | S-5        | In scan capture (test_mode 1,      | moderate | The shift-mode constraints set only    | timing in shift at ss_100C_1v60    |
+   |            | scan_en 0) the timestamp registers |          | test_mode by case analysis and leave   | and ff_n40C_1v95, and signoff run  |
+   |            | run on core_clk and feed core      |          | scan_en free, so shift and capture     | --early in shift                   |
+   |            | flops, and neither timed mode      |          | paths are both timed for setup and     |                                    |
+   |            | checked those paths.               |          | hold on core_clk.                      |                                    |
+   +------------+------------------------------------+----------+----------------------------------------+------------------------------------+
+
+3 Status
+========
+
+The results of the covering runs are kept in the run records, and a finding
+stays open until its run has passed there. The placed timing of R-B1 and
+R-O5, and the rows R-B2 and R-B3, can close only once the flow has placed or
+routed the block. R-L4 and S-5 need the constraints of both modes and at
+least a synthesized netlist.
