@@ -284,10 +284,13 @@ with no other beat between them. Every header of a set carries the same
 alloc start and the same overrun flag. The alloc start is the build's latched
 timestamp plus the MAP lead, modulo 2^32.
 
-Acknowledges leave in the arrival order of their packets, and only outside a
-MAP set. For this rule a MAP set begins when the build's drain has ended
-(section 7) and ends with the transfer of channel 15's last beat, so
-acknowledges can still leave during the drain.
+Acknowledges leave in the arrival order of their packets, and never between
+the first header of a MAP set and its last beat. The block takes acknowledges
+for sending until the build's drain has ended (section 7), so acknowledges keep
+leaving during the drain. An acknowledge taken before the drain ended leaves
+ahead of the set's first header, and one that was still queued leaves after the
+set's last beat. Which of the two applies depends on map_ready, and either is
+correct.
 
 6 Allocation
 ============
@@ -598,6 +601,6 @@ or one port, and states whether their order is free.
    +----------------------------------+------------------------------------------------------+----------------------+
    | core reset during a build        | The MAP set stops at once and map_valid falls.       | not applicable       |
    +----------------------------------+------------------------------------------------------+----------------------+
-   | acknowledge and MAP set          | An acknowledge not sent by the end of the drain      | acknowledge after    |
-   |                                  | waits until the set has ended.                       | the set              |
+   | acknowledge and MAP set          | An acknowledge leaves before the set's first header  | either outcome       |
+   |                                  | or after its last beat, never inside the set.        |                      |
    +----------------------------------+------------------------------------------------------+----------------------+
