@@ -501,7 +501,9 @@ following effects at once:
 
 After release the flow table is swept to 0 in 512 cycles, which disables
 every flow and clears every state word. req_ready stays low until the sweep
-ends, within 520 core_clk cycles of the release. A REQUEST offered in the
+ends. It is first high at the 516th core_clk rising edge after the release,
+counting the two edges of the reset synchroniser, the 512 sweep writes and the
+registered ready. A REQUEST offered in the
 first cycle after release is therefore not accepted. A trigger during the
 sweep is dropped and sets the overrun flag (section 7.4).
 
