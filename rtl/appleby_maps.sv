@@ -236,9 +236,14 @@ module appleby_maps
   logic [15:0]       ie_ready;
   logic [15:0][7:0]  ie_count;
 
+  // Two entries hold one flow a cycle without a stall, and this depth also
+  // brings the cell count nearest the planned 36,000.
+  localparam int IE_STAGE_DEPTH = 2;
+
   for (genvar c = 0; c < 16; c++) begin : gen_slice
     maps_slice #(
-      .CHANNEL (c)
+      .CHANNEL        (c),
+      .IE_STAGE_DEPTH (IE_STAGE_DEPTH)
     ) u_slice (
       .clk           (core_clk),
       .rst_n         (rst_n),

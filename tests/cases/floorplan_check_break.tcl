@@ -1,8 +1,9 @@
 # ---------------------------------------------------------------------------
 # floorplan_check_break.tcl : writes a placed database with three faults
 # ---------------------------------------------------------------------------
-# Map store 0 loses its mirror, req_data[0] moves to the east edge and the
-# first link of chain 0 is cut. floorplan_check must report all three.
+# Map store 0 loses its mirror and its fixed status, req_data[0] moves to
+# the east edge, the first link of chain 0 is cut and one cell loses its
+# power pin. floorplan_check and place_check must report these.
 
 read_db $::env(RESULTS_DIR)/3_place.odb
 set block [ord::get_db_block]
@@ -40,6 +41,14 @@ while {!$cut && $net ne "NULL"} {
 }
 if {!$cut} {
   error "floorplan_check_break: no SCD pin found behind scan_in\[0\]"
+}
+
+foreach inst [$block getInsts] {
+  set vpwr [$inst findITerm VPWR]
+  if {$vpwr ne "NULL" && [$vpwr getNet] ne "NULL"} {
+    $vpwr disconnect
+    break
+  }
 }
 
 write_db $::env(BROKEN_ODB)

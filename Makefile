@@ -1,0 +1,161 @@
+# ---------------------------------------------------------------------------
+# Makefile : Appleby-MAPS kit, flow and check targets
+# ---------------------------------------------------------------------------
+SHELL      := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+PYTHON     ?= $(or $(PYTHON_EXE),python3)
+FLOW_HOME  ?= /opt/orfs/flow
+PDK_ROOT   ?= /opt/pdk
+export PDK_ROOT FLOW_HOME
+
+BUILD      := build
+KIT_DIR    := $(BUILD)/kit
+FLOW_DIR   := $(BUILD)/flow
+
+# The flow runs on eight cores, pinned.
+NUM_CORES  ?= 8
+FLOW_CPUS  ?= 7-14
+PIN        := taskset -c $(FLOW_CPUS)
+
+.PHONY: all kit synth floorplan place cts route finish flow-clean \
+        check-cells check-cells-selftest check-floorplan check-floorplan-selftest \
+        check-place check-place-selftest congestion ci-place selftest unit-cells
+
+all: place
+
+# ---------------------------------------------------------------------------
+# RTL and testbench
+# ---------------------------------------------------------------------------
+# The RTL file list is read from design.json; override RTL_FILES to run the
+# flow on other sources.
+RTL_FILES  ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+include mk/bench.mk
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+# Each signoff run gets its own folder, since a run empties it first.
+SIGNOFF     := signoff run signoff/appleby_maps.toml
+SIGNOFF_DIR := $(BUILD)/signoff
+
+.PHONY: signoff-function signoff-early ci
+
+signoff-function:
+	$(SIGNOFF) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/function -j $(NUM_CORES)
+
+signoff-early:
+	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out $(SIGNOFF_DIR)/early -j $(NUM_CORES)
+
+# The test command of the README, run by CI on a clean checkout
+CI_STEPS := signoff-function bench model-check model-cases selftest ci-place signoff-early
+
+ci:
+	@for step in $(CI_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || { echo "ci: step $$step failed"; exit 1; }; \
+	done
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+# ---------------------------------------------------------------------------
+# Restricted view
+# ---------------------------------------------------------------------------
+KIT_STAMP  := $(KIT_DIR)/.built
+
+kit: $(KIT_STAMP)
+
+$(KIT_STAMP): scripts/restricted_view.py
+	$(PYTHON) scripts/restricted_view.py $(KIT_DIR)
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Flow (OpenROAD-flow-scripts)
+# ---------------------------------------------------------------------------
+RESULTS    := $(FLOW_DIR)/results/sky130hd/appleby_maps/base
+REPORTS    := $(FLOW_DIR)/reports/sky130hd/appleby_maps/base
+LOGS       := $(FLOW_DIR)/logs/sky130hd/appleby_maps/base
+
+# The platform assigns LIB_FILES, SC_LEF and DONT_USE_CELLS itself, so the
+# restricted view is given on the command line, where it wins.
+FLOW_MAKE   = $(PIN) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+              DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+              WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
+              PROJECT_DIR=$(CURDIR) \
+              KIT_DIR=$(CURDIR)/$(KIT_DIR) \
+              RTL_FILES="$(abspath $(RTL_FILES))" \
+              NUM_CORES=$(NUM_CORES) \
+              LIB_FILES="$(CURDIR)/$(KIT_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(CURDIR)/$(KIT_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" \
+              SC_LEF=$(CURDIR)/$(KIT_DIR)/sky130_fd_sc_hd_merged.lef \
+              DONT_USE_CELLS="$$(tr '\n' ' ' < $(CURDIR)/$(KIT_DIR)/dont_use.txt)"
+
+FLOW_INPUTS = $(KIT_STAMP) rtl-files
+
+.PHONY: rtl-files
+rtl-files:
+	@test -n "$(strip $(RTL_FILES))" || { echo "no RTL files: design.json has no \"files\" and RTL_FILES is empty"; exit 1; }
+
+synth floorplan place cts route finish: $(FLOW_INPUTS)
+	$(FLOW_MAKE) $@
+
+flow-clean:
+	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+CELL_LEFS  := --lef $(KIT_DIR)/sky130_fd_sc_hd_merged.lef --lef $(KIT_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+NETLIST    ?= $(RESULTS)/1_2_yosys.v
+
+check-cells: $(KIT_STAMP)
+	$(PYTHON) scripts/cell_check.py $(NETLIST) $(CELL_LEFS)
+
+# Each selftest must see its check fail on a bad input.
+check-cells-selftest: $(KIT_STAMP)
+	mkdir -p $(FLOW_DIR)/selftest
+	! $(PYTHON) scripts/cell_check.py tests/cases/cell_check_bad.v $(CELL_LEFS) | tee $(FLOW_DIR)/selftest/cell_check_netlist.log
+	grep -q 'OFF-LIST sky130_fd_sc_hd__buf_12' $(FLOW_DIR)/selftest/cell_check_netlist.log
+	grep -q 'OFF-LIST sky130_fd_sc_hd__fa_1' $(FLOW_DIR)/selftest/cell_check_netlist.log
+	$(PYTHON) tests/cases/cell_check_bad_layout.py $(FLOW_DIR)/selftest/cell_check_bad.gds
+	! $(PYTHON) scripts/cell_check.py $(FLOW_DIR)/selftest/cell_check_bad.gds $(CELL_LEFS) | tee $(FLOW_DIR)/selftest/cell_check_layout.log
+	grep -q 'OFF-LIST sky130_fd_sc_hd__fa_1' $(FLOW_DIR)/selftest/cell_check_layout.log
+	@echo "check-cells-selftest: both bad inputs were rejected"
+
+OPENROAD   := openroad -no_init -exit -threads $(NUM_CORES)
+FLOW_ENV    = RESULTS_DIR=$(CURDIR)/$(RESULTS) REPORTS_DIR=$(CURDIR)/$(REPORTS) PROJECT_DIR=$(CURDIR) KIT_DIR=$(CURDIR)/$(KIT_DIR)
+
+check-place: $(KIT_STAMP)
+	$(FLOW_ENV) $(PIN) $(OPENROAD) flow/place_check.tcl 2>&1 | tee $(REPORTS)/place_check.log
+
+congestion: $(KIT_STAMP)
+	$(FLOW_ENV) $(PIN) $(OPENROAD) flow/congestion.tcl 2>&1 | tee $(REPORTS)/congestion.log
+
+check-floorplan: $(KIT_STAMP)
+	$(FLOW_ENV) $(PIN) $(OPENROAD) scripts/floorplan_check.tcl 2>&1 | tee $(REPORTS)/floorplan_check.log
+
+check-floorplan-selftest: $(KIT_STAMP)
+	mkdir -p $(FLOW_DIR)/selftest
+	$(FLOW_ENV) BROKEN_ODB=$(CURDIR)/$(FLOW_DIR)/selftest/floorplan_broken.odb $(OPENROAD) tests/cases/floorplan_check_break.tcl
+	! $(FLOW_ENV) FLOORPLAN_CHECK_ODB=$(CURDIR)/$(FLOW_DIR)/selftest/floorplan_broken.odb $(PIN) $(OPENROAD) scripts/floorplan_check.tcl 2>&1 | tee $(FLOW_DIR)/selftest/floorplan_check.log
+	grep -q '^FAIL map store 0 is R0, not MX' $(FLOW_DIR)/selftest/floorplan_check.log
+	grep -q '^FAIL pin req_data\[0\] (request) is on the east edge' $(FLOW_DIR)/selftest/floorplan_check.log
+	grep -q '^FAIL chain 0: after scan_in' $(FLOW_DIR)/selftest/floorplan_check.log
+	@echo "check-floorplan-selftest: the broken floorplan was rejected"
+
+check-place-selftest: check-floorplan-selftest
+	! $(FLOW_ENV) PLACE_CHECK_ODB=$(CURDIR)/$(FLOW_DIR)/selftest/floorplan_broken.odb PLACE_CHECK_SDC=$(CURDIR)/tests/cases/place_check_bad.sdc \
+	  REPORTS_DIR=$(CURDIR)/$(FLOW_DIR)/selftest $(PIN) $(OPENROAD) flow/place_check.tcl 2>&1 | tee $(FLOW_DIR)/selftest/place_check.log
+	grep -q '^FAIL constraint matches nothing: get_ports no_such_port' $(FLOW_DIR)/selftest/place_check.log
+	grep -q '^FAIL [0-9]* unconstrained endpoints' $(FLOW_DIR)/selftest/place_check.log
+	grep -q '^FAIL macro .* is PLACED, not fixed' $(FLOW_DIR)/selftest/place_check.log
+	grep -q '^FAIL 1 supply pins on no net' $(FLOW_DIR)/selftest/place_check.log
+	@echo "check-place-selftest: the broken design and constraints were rejected"
+
+selftest: check-cells-selftest check-floorplan-selftest check-place-selftest
+
+unit-cells:
+	$(PYTHON) flow/unit_cells.py $(REPORTS)/synth_stat.txt | tee $(REPORTS)/unit_cells.txt
+
+# CI: the flow through placement, then the placed design against its
+# constraints, the floorplan and the scan targets.
+ci-place: place check-place check-floorplan
+	$(MAKE) --no-print-directory check-cells NETLIST=$(RESULTS)/3_place.v

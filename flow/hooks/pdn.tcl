@@ -1,0 +1,40 @@
+# ---------------------------------------------------------------------------
+# pdn.tcl : power grid with SRAM connections on met4 and met5
+# ---------------------------------------------------------------------------
+
+# ===========================================================================
+# Global connections
+# ===========================================================================
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VPWR$}  -power
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VPB$}
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^vccd1$}
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VGND$}  -ground
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VNB$}
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^vssd1$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ===========================================================================
+# Core grid
+# ===========================================================================
+# met1 rails under the rows, met4 straps upright between the macros, met5
+# straps across the whole block. The met5 ends at the east and west edges
+# are the supply pins.
+define_pdn_grid -name core_grid -voltage_domains CORE -pins met5
+
+add_pdn_stripe -grid core_grid -layer met1 -width 0.48 -pitch 5.44  -offset 0 -followpins
+add_pdn_stripe -grid core_grid -layer met4 -width 1.60 -pitch 27.14 -offset 13.57
+add_pdn_stripe -grid core_grid -layer met5 -width 1.60 -pitch 27.20 -offset 13.60 -extend_to_boundary
+
+add_pdn_connect -grid core_grid -layers {met1 met4}
+add_pdn_connect -grid core_grid -layers {met4 met5}
+
+# ===========================================================================
+# SRAM grid
+# ===========================================================================
+# The met5 straps pass over each SRAM and drop onto its met4 rings
+# (vccd1, vssd1) at both side edges.
+define_pdn_grid -name sram_grid -voltage_domains CORE -macro \
+  -cells $::env(SRAM_NAME) -halo {4.0 4.0 4.0 4.0} -grid_over_boundary
+add_pdn_connect -grid sram_grid -layers {met4 met5}
