@@ -58,11 +58,11 @@ plusargs, as the sign-off names it.
    |            | granted twice and debited once,    |          | class from the sequencer, and the flow | acknowledged with TABLE_INVALID    |
    |            | and flows 100 to 109 got nothing.  |          | word no longer holds it.               | and changes nothing                |
    +------------+------------------------------------+----------+----------------------------------------+------------------------------------+
-   | R-O2       | A MAP lead written during emission | moderate | A configuration packet takes effect    | bench run test=review_b: a packet  |
+   | R-O2       | A MAP lead written during emission | moderate | A configuration packet takes effect    | bench run test=review_a: a packet  |
    |            | gave channels 1 to 15 a different  |          | only between builds. It waits at the   | of each kind during a build        |
    |            | alloc start from channel 0.        |          | head of the FIFO until the build ends. | changes only the next MAP set      |
    +------------+------------------------------------+----------+----------------------------------------+------------------------------------+
-   | R-O3, R-L2 | No packet carried a bucket depth.  | moderate | The class table carries a 16-bit       | bench run test=review_b: an idle   |
+   | R-O3, R-L2 | No packet carried a bucket depth.  | moderate | The class table carries a 16-bit       | bench run test=review_a: an idle   |
    |            | An idle flow at rate 4,095 wrapped |          | bucket depth per class, with a reset   | flow refilled to its depth,        |
    |            | its 16-bit level after 17 MAPs,    |          | value. Refill is computed in 17 bits   | pending driven to saturation and a |
    |            | and 258 requests of 255 wrapped    |          | and clipped, pending saturates at      | request to a disabled flow         |
@@ -93,7 +93,7 @@ plusargs, as the sign-off names it.
    |            | last written at cycle 11 or 12, so |          |                                        |                                    |
    |            | the drain does not fit 8 cycles.   |          |                                        |                                    |
    +------------+------------------------------------+----------+----------------------------------------+------------------------------------+
-   | R-L3       | An asynchronous ts_rst_n at 29.6   | moderate | The word, the valid bit and the toggle | bench run test=reset_min: ts_rst_n |
+   | R-L3       | An asynchronous ts_rst_n at 29.6   | moderate | The word, the valid bit and the toggle | bench run test=resets: ts_rst_n    |
    |            | ns cleared the 34 word flops       |          | take the synchronised reset as a       | asserted in each core cycle of a   |
    |            | across the core's capture edge at  |          | synchronous clear and change only on   | timestamp transfer, whole          |
    |            | 30 ns, so the core could latch     |          | ts_clk edges. A trigger lost this way  | timestamp or none                  |
