@@ -1,0 +1,81 @@
+<!-- ----------------------------------------------------------------------
+  README.md : Appleby-MAPS block, overview and results
+----------------------------------------------------------------------- -->
+# Appleby-MAPS
+
+Appleby-MAPS is the DOCSIS upstream MAP scheduler of the remote-MACPHY node
+chip. It keeps 512 service flows and serves 16 upstream SC-QAM channels
+(two RF ports of eight). It takes bandwidth requests and configuration
+packets on a 64-bit valid/ready stream from the upstream MAC. At each build
+trigger from the timing block it allocates minislots by strict priority and
+token bucket, splits each grant over the flow's bonding group, and sends one
+MAP message per channel on a 64-bit stream to the downstream framer. The
+block is one flat level, `appleby_maps`, on sky130_fd_sc_hd with a
+yield-approved cell subset and ten 512x32 SRAMs, at 80 MHz.
+
+![Placement coloured by unit](runs/r02/placement.png)
+
+Placement of run r02 (macros grey, slices blue, emitter red, ingress orange,
+flow table purple).
+
+## Targets and results
+
+The table gives each target of the specification against the latest
+measured figure and the run that gave it. The design is **not signed off**.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| core_clk at ss_100C_1v60 | 12.5 ns, 375 ps setup uncertainty, 5%/10% derates | WNS +1.501 ns, TNS 0 (placement, ideal clocks) | r02 |
+| Hold at ss and ff | 50 ps uncertainty | +0.166 ns (placement, ideal clocks) | r02 |
+| MAP set within 2,600 cycles of the trigger | 2,600 | 877 (heaviest reachable set) | bench test=workload |
+| Cells | about 36,000 (ceiling 72,000) | 35,469 at synthesis | r02 |
+| Outline | 1.6:1 at 46% starting utilization | 3,339.6 x 2,086.2 um, 46.03% | r02 |
+| Full scan | 8 chains, balanced to one flop | 8 chains of 1,035 to 1,036 | r02 |
+| Cells off the approved subset | 0 | 0 in the placed netlist | r02 |
+| Static IR drop | 3% per rail | not measured yet | |
+| DRC, LVS, antennas | clean | not routed yet | |
+
+## Status
+
+Closed: the specification, the reference model, the full RTL, the testbench
+(ten runs, all passing), coverage and mutants, the restricted view and the
+cell check, constraints for both modes, and the flow through placement with
+`signoff run --early` passing. Open: clock tree, routing, GDS, the full
+sign-off and the hand-off views. The figures above come from the commit that
+adds run r02's record.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file |
+| tb/ | self-checking top-level testbench |
+| model/ | reference model (Python) |
+| tests/cases/ | project-written traces and check inputs |
+| constraints/ | SDC for the func and shift modes, and the flow's SDC |
+| flow/ | OpenROAD-flow-scripts settings and the project's Tcl hooks |
+| scripts/ | restricted view, cell check, floorplan check, pictures |
+| signoff/ | sign-off configuration, locked limits, open items |
+| doc/ | specification, interface, review table, integration notes |
+| runs/ | table of runs and a record of each run that decided something |
+
+## Tools
+
+The build needs the tools of the machine image: Yosys (with read_slang),
+Verilator, OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout,
+the sky130A kit in `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros), Python
+3 with NumPy, and the project's sign-off command **`signoff`**, which is
+the only sign-off. Only `SIGNOFF PASS` from it is signed off.
+
+## Use
+
+The test command, which CI runs:
+
+    make ci
+
+It runs `signoff` on the lock, design, bench and mutants, the bench and
+model outside sign-off, the flow through placement, the check selftests and
+`signoff run --early` on the placed database. Other targets: `make kit`
+(restricted view), `make synth floorplan place cts route finish` (flow
+stages), `make bench`, `make model-check`, `make check-place`,
+`make check-floorplan`, `make check-cells`, `make selftest`.
