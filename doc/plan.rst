@@ -366,7 +366,10 @@ Upper map row
   through registered hops, about 4.4 mm from store 7.
 
 Macros sit flush with the core edge or at least 60 um from it and from each
-other, and soft blockages cover the mouths of the channels. Halos on pin
+other, and soft blockages cover the mouths of the channels. The band between
+the flow table and the lower map row is 150 um wide, because it carries the
+western stores' read data to the emitter as well as the chain's entry. At
+60 um it overflowed in global routing (run record r01). Halos on pin
 edges are a few micrometres, so that the pin drivers sit beside the pins. The
 flow table's read-modify-write turns the corner of u_flow_state, about 0.7 to
 0.95 mm from dout1 to din0, which the capture stage of section 5.1 absorbs.
