@@ -49,7 +49,7 @@ signoff-early:
 	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out $(SIGNOFF_DIR)/early -j $(NUM_CORES)
 
 # The test command of the README, run by CI on a clean checkout
-CI_STEPS := signoff-function bench model-check model-cases ci-place selftest signoff-early
+CI_STEPS := kit signoff-function bench model-check model-cases ci-place selftest signoff-early
 
 ci:
 	@for step in $(CI_STEPS); do \

@@ -5,17 +5,33 @@ include = "signoff/appleby_maps.limits.toml"
 design  = "design.json"
 patience = 4
 
+# -D odb=... points the checks at an earlier database while working.
+[vars]
+results = "build/flow/results/sky130hd/appleby_maps/base"
+odb     = "build/flow/results/sky130hd/appleby_maps/base/6_final.odb"
+
 [files]
-synth = "build/flow/results/sky130hd/appleby_maps/base/1_2_yosys.v"
-odb   = "build/flow/results/sky130hd/appleby_maps/base/6_final.odb"
-gds   = "build/flow/results/sky130hd/appleby_maps/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb   = "$odb"
+gds   = "$results/6_final.gds"
 
 # ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
-# The kit's SRAM, read as the kit ships it.
+# The flow's run-time copy of its LEF gives each input pin a gate area, so
+# that antenna repair protects the nets into it.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -56,3 +72,35 @@ output_ns = [0.0, 5.0]
 name     = ["ts_time", "ts_build"]
 modes    = ["shift"]
 input_ns = [0.0, 40.0]
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+# The timestamp crossing (interface, section 8): the toggle goes through a
+# two-stage synchroniser, and the word, valid and build bits are captured
+# when the synchronised toggle changes, a whole ts_clk period after they
+# were written.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ts_sync.ts_toggle_q"]
+reason = "toggle of the timestamp transfer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ts_sync.ts_time_q", "u_ts_sync.ts_valid_q", "u_ts_sync.ts_build_q"]
+reason = "timestamp word, held for a ts_clk period and captured on the synchronised toggle"
+
+# Each reset is released through a two-flop synchroniser in its own domain.
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q"]
+modes  = ["func"]
+reason = "core reset, asserted asynchronously, released through two core_clk flops"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ts_rst_n"]
+to     = ["u_ts_sync.u_ts_reset_sync.stage1_q"]
+modes  = ["func"]
+reason = "timestamp reset, taken through two ts_clk flops without a reset"
