@@ -32,6 +32,7 @@ all: place
 RTL_FILES  ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
 include mk/bench.mk
+include mk/checks.mk
 
 # ---------------------------------------------------------------------------
 # Sign-off
@@ -96,6 +97,45 @@ rtl-files:
 
 synth floorplan place cts route finish: $(FLOW_INPUTS)
 	$(FLOW_MAKE) $@
+
+# One stage again from the database before it. The flow's own targets
+# remake every earlier stage once a hook or the SDC is newer than them.
+# do-drt is detailed routing and fill cells alone, on the saved global route.
+.PHONY: do-floorplan do-place do-cts do-grt do-route do-drt do-finish do-gds
+do-floorplan do-place do-cts do-grt do-route do-finish: $(FLOW_INPUTS)
+	$(FLOW_MAKE) $@
+
+do-drt: $(FLOW_INPUTS)
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+do-gds: $(FLOW_INPUTS)
+	$(FLOW_MAKE) gds
+
+# Slack, clock arrival, cells and SRAM pin slew of one stage, in every mode
+# at both corners, one session each. STAGE is the database's stem (4_cts,
+# 5_1_grt, 6_final). The final stage is timed on the flow's extraction.
+STAGE      ?= 4_cts
+STAGE_SPEF  = $(if $(filter 6_final,$(STAGE)),$(CURDIR)/$(RESULTS)/6_final.spef)
+
+.PHONY: stage-report supply-points picture
+stage-report: $(KIT_STAMP)
+	@for mode in flow func shift; do for corner in slow fast; do \
+	  $(FLOW_ENV) FLOW_HOME=$(FLOW_HOME) STAGE_LABEL=$(STAGE) STAGE_ODB=$(CURDIR)/$(RESULTS)/$(STAGE).odb \
+	    STAGE_SDC=$(CURDIR)/constraints/appleby_maps_$$mode.sdc STAGE_CORNER=$$corner STAGE_SPEF=$(STAGE_SPEF) \
+	    $(PIN) openroad -no_init -exit -threads 1 flow/stage_report.tcl 2>&1 | grep -E '^stage_report|Error' || exit 1; \
+	done; done | tee $(REPORTS)/stage_$(STAGE).txt
+	@! grep -q Error $(REPORTS)/stage_$(STAGE).txt
+
+# Feed points of the supply, for the sign-off configuration's [power] sources
+supply-points:
+	SUPPLY_ODB=$(CURDIR)/$(RESULTS)/6_final.odb $(PIN) openroad -no_init -exit -threads 1 flow/supply_points.tcl 2>&1 \
+	  | grep -E '^(#|sources)' | tee $(REPORTS)/supply_points.txt
+	@test -s $(REPORTS)/supply_points.txt
+
+# Layout picture of the final GDS, 1200 px wide
+picture:
+	klayout -zz -rd gds=$(RESULTS)/6_final.gds -rd lyp=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp \
+	  -rd png=$(FLOW_DIR)/appleby_maps.png -rd width=1200 -r flow/layout_picture.py
 
 flow-clean:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects

@@ -12,7 +12,7 @@ CHAINS = 8
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__s(e)?df\w+$")
 ANY_FLOP = re.compile(r"^sky130_fd_sc_hd__(s)?(e)?df\w+$")
 REPEATER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|dlygate\w*|clkdlybuf\w*|dlymetal\w*|bufbuf)_\d+$")
-INVERTER = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv|clkinvlp)_\d+$")
+INVERTER = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 STATEMENT = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\(\s*(\{[^}]*\}|\\\S+|[^\s(){}]+)?\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|\S+)\s*=\s*(\\\S+|\S+)\s*$", re.S)
@@ -36,8 +36,10 @@ class Netlist:
         self.instances = {}
         self.masters = {}
         self.loads = {}
-        self.outputs = set()
         self.text = open(path).read()
+        modules = re.findall(r"^\s*module\s+([A-Za-z_]\w*)", self.text, re.M)
+        if modules != ["appleby_maps"]:
+            fail(f"{path}: expected the flat module appleby_maps alone, found {' '.join(modules) or 'none'}")
         body = self.text.split("endmodule")[0]
         for statement in body.split(";"):
             self.read_statement(statement)
@@ -46,11 +48,7 @@ class Netlist:
 
     def read_statement(self, statement):
         text = statement.strip()
-        if not text or text.startswith(("module", "wire", "input", "inout", "//")):
-            return
-        if text.startswith("output"):
-            for name in re.findall(r"\]?\s*(\w+)\s*$", text):
-                self.outputs.add(name)
+        if not text or text.startswith(("module", "wire", "input", "output", "inout", "//")):
             return
         match = ASSIGN.match(text)
         if match:

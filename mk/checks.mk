@@ -1,0 +1,133 @@
+# ---------------------------------------------------------------------------
+# checks.mk : scan, four-state, SRAM pin slew and clock checks
+# ---------------------------------------------------------------------------
+
+CHECKS_DIR      := build/checks
+CHECK_RESULTS   ?= build/flow/results/sky130hd/appleby_maps/base
+CHECK_REPORTS   ?= build/flow/reports/sky130hd/appleby_maps/base
+CHECK_KIT       ?= build/kit
+CHECK_PYTHON    ?= $(or $(PYTHON_EXE),python3)
+CHECK_FLOW_HOME ?= $(or $(FLOW_HOME),/opt/orfs/flow)
+
+# The checks run on three cores, pinned.
+CHECK_THREADS   ?= 3
+CHECK_CPUS      ?= 4-6
+CHECK_PIN       := taskset -c $(CHECK_CPUS)
+CHECK_OPENROAD  := $(CHECK_PIN) openroad -no_init -exit -threads $(CHECK_THREADS)
+CHECK_ENV       := KIT_DIR=$(CURDIR)/$(CHECK_KIT) PROJECT_DIR=$(CURDIR) FLOW_HOME=$(CHECK_FLOW_HOME)
+
+# The newest database of the flow, unless DB is given
+CHECK_NEWEST    := $(firstword $(wildcard $(addprefix $(CHECK_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_5_place_dp.odb)))
+DB              ?= $(CHECK_NEWEST)
+SPEF            ?= $(wildcard $(basename $(DB)).spef)
+
+# Each recipe logs through tee, so a failure must survive the pipe.
+check_logged     = (set -o pipefail; $(2) 2>&1 | tee $(1))
+
+.PHONY: check-scan check-xprop check-sram-slew check-clocks checks-selftest \
+        check-scan-selftest check-xprop-selftest check-sram-slew-selftest check-clocks-selftest
+
+$(CHECKS_DIR) $(CHECKS_DIR)/selftest:
+	mkdir -p $@
+
+check-database:
+	@test -n "$(DB)" && test -f "$(DB)" || { echo "FAIL no database: DB='$(DB)', none in $(CHECK_RESULTS)"; exit 1; }
+
+.PHONY: check-database
+
+# ===========================================================================
+# Scan shift simulation
+# ===========================================================================
+# The chain report is the flow's own record of the stitching, compared with
+# the netlist when the flow has written one.
+SCAN_CHAINS     ?= $(wildcard $(CHECK_REPORTS)/scan_chains.txt)
+
+check-scan: check-database | $(CHECKS_DIR)
+	$(call check_logged,$(CHECKS_DIR)/scan.log,$(CHECK_PIN) $(CHECK_PYTHON) scripts/scan_shift_sim.py run \
+	  --odb $(DB) $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS)) --work $(CHECKS_DIR)/scan --threads $(CHECK_THREADS))
+
+check-scan-selftest: check-database | $(CHECKS_DIR)/selftest
+	SCAN_SIM_ODB=$(abspath $(DB)) SCAN_SIM_NETLIST=$(CURDIR)/$(CHECKS_DIR)/selftest/scan_good.v \
+	  $(CHECK_OPENROAD) scripts/scan_shift_sim.tcl
+	$(CHECK_PYTHON) scripts/scan_shift_sim.py bad swap $(CHECKS_DIR)/selftest/scan_good.v \
+	  $(CHECKS_DIR)/selftest/scan_swap.v --chain 2
+	! $(call check_logged,$(CHECKS_DIR)/selftest/scan_swap.log,$(CHECK_PIN) $(CHECK_PYTHON) scripts/scan_shift_sim.py \
+	  run --netlist $(CHECKS_DIR)/selftest/scan_swap.v --work $(CHECKS_DIR)/selftest/scan_swap --threads $(CHECK_THREADS))
+	grep -q 'FAIL [0-9]* scan flops on no chain' $(CHECKS_DIR)/selftest/scan_swap.log
+	$(CHECK_PYTHON) scripts/scan_shift_sim.py bad enable $(CHECKS_DIR)/selftest/scan_good.v \
+	  $(CHECKS_DIR)/selftest/scan_enable.v --chain 5
+	! $(call check_logged,$(CHECKS_DIR)/selftest/scan_enable.log,$(CHECK_PIN) $(CHECK_PYTHON) scripts/scan_shift_sim.py \
+	  run --netlist $(CHECKS_DIR)/selftest/scan_enable.v --work $(CHECKS_DIR)/selftest/scan_enable --threads $(CHECK_THREADS))
+	grep -q '^SCAN chain 5 .* mismatches [1-9]' $(CHECKS_DIR)/selftest/scan_enable.log
+	test $$(grep -c '^SCAN chain .* mismatches 0 ' $(CHECKS_DIR)/selftest/scan_enable.log) -eq 7
+	@echo "check-scan-selftest: the swapped and the broken chain were both rejected"
+
+# ===========================================================================
+# Four-state simulation
+# ===========================================================================
+check-xprop: | $(CHECKS_DIR)
+	$(call check_logged,$(CHECKS_DIR)/xprop.log,$(CHECK_PIN) $(CHECK_PYTHON) scripts/four_state_sim.py \
+	  --work $(CHECKS_DIR)/xprop)
+
+check-xprop-selftest: | $(CHECKS_DIR)/selftest
+	sed -f tests/cases/four_state_bad.sed rtl/maps_emitter.sv > $(CHECKS_DIR)/selftest/maps_emitter.sv
+	! cmp -s rtl/maps_emitter.sv $(CHECKS_DIR)/selftest/maps_emitter.sv
+	! $(call check_logged,$(CHECKS_DIR)/selftest/xprop.log,$(CHECK_PIN) $(CHECK_PYTHON) scripts/four_state_sim.py \
+	  --work $(CHECKS_DIR)/selftest/xprop --replace rtl/maps_emitter.sv=$(CHECKS_DIR)/selftest/maps_emitter.sv)
+	grep -q '^XPROP UNKNOWN map_kind' $(CHECKS_DIR)/selftest/xprop.log
+	@echo "check-xprop-selftest: the emitter without its output reset was rejected"
+
+# ===========================================================================
+# SRAM input pin slew
+# ===========================================================================
+check-sram-slew: check-database | $(CHECKS_DIR)
+	$(call check_logged,$(CHECKS_DIR)/sram_pin_slew.rpt,$(CHECK_ENV) SRAM_SLEW_ODB=$(abspath $(DB)) \
+	  SRAM_SLEW_SDC=$(CURDIR)/constraints/appleby_maps_func.sdc $(if $(SPEF),SRAM_SLEW_SPEF=$(abspath $(SPEF))) \
+	  $(CHECK_OPENROAD) scripts/sram_pin_slew.tcl)
+
+check-sram-slew-selftest: check-database | $(CHECKS_DIR)/selftest
+	SRAM_SLEW_GOOD_ODB=$(abspath $(DB)) SRAM_SLEW_BROKEN_ODB=$(CURDIR)/$(CHECKS_DIR)/selftest/sram_slew_broken.odb \
+	  $(CHECK_OPENROAD) tests/cases/sram_slew_break.tcl
+	! $(call check_logged,$(CHECKS_DIR)/selftest/sram_pin_slew.log,$(CHECK_ENV) \
+	  SRAM_SLEW_ODB=$(CURDIR)/$(CHECKS_DIR)/selftest/sram_slew_broken.odb \
+	  SRAM_SLEW_SDC=$(CURDIR)/constraints/appleby_maps_func.sdc $(CHECK_OPENROAD) scripts/sram_pin_slew.tcl)
+	grep -q 'MISSING .*addr0\[4\] is on no net' $(CHECKS_DIR)/selftest/sram_pin_slew.log
+	@echo "check-sram-slew-selftest: the database with an open SRAM pin was rejected"
+
+# ===========================================================================
+# Clock tree
+# ===========================================================================
+CLOCK_MODES     := func shift
+CLOCK_CORNERS   := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+check-clocks: check-database | $(CHECKS_DIR)
+	@mkdir -p $(CHECKS_DIR)/clocks
+	status=0; \
+	for mode in $(CLOCK_MODES); do \
+	  for corner in $(CLOCK_CORNERS); do \
+	    $(call check_logged,$(CHECKS_DIR)/clocks/$$mode.$$corner.log,$(CHECK_ENV) CLOCK_CHECK_ODB=$(abspath $(DB)) \
+	      CLOCK_CHECK_MODE=$$mode CLOCK_CHECK_CORNER=$$corner $(if $(SPEF),CLOCK_CHECK_SPEF=$(abspath $(SPEF))) \
+	      CLOCK_CHECK_REPORT=$(CURDIR)/$(CHECKS_DIR)/clocks/$$mode.$$corner.slew.rpt \
+	      $(CHECK_OPENROAD) scripts/clock_checks.tcl) | grep '^clock_checks' || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# The check must refuse a placed database, which has no tree, and a tree
+# against a clock slew limit that it cannot meet.
+CLOCK_NO_TREE_DB ?= $(wildcard $(CHECK_RESULTS)/3_5_place_dp.odb)
+
+check-clocks-selftest: check-database | $(CHECKS_DIR)/selftest
+	@test -n "$(CLOCK_NO_TREE_DB)" || { echo "FAIL no placed database for the selftest"; exit 1; }
+	! $(call check_logged,$(CHECKS_DIR)/selftest/clocks_no_tree.log,$(CHECK_ENV) \
+	  CLOCK_CHECK_ODB=$(abspath $(CLOCK_NO_TREE_DB)) CLOCK_CHECK_MODE=func CLOCK_CHECK_CORNER=ss_100C_1v60 \
+	  CLOCK_CHECK_REPORT=$(CURDIR)/$(CHECKS_DIR)/selftest/clocks_no_tree.rpt $(CHECK_OPENROAD) scripts/clock_checks.tcl)
+	grep -q 'FAIL no clock tree' $(CHECKS_DIR)/selftest/clocks_no_tree.log
+	! $(call check_logged,$(CHECKS_DIR)/selftest/clocks_tight.log,$(CHECK_ENV) \
+	  CLOCK_CHECK_ODB=$(abspath $(DB)) CLOCK_CHECK_SDC=tests/cases/clock_checks_tight.sdc \
+	  CLOCK_CHECK_MODE=func CLOCK_CHECK_CORNER=ss_100C_1v60 \
+	  CLOCK_CHECK_REPORT=$(CURDIR)/$(CHECKS_DIR)/selftest/clocks_tight.rpt $(CHECK_OPENROAD) scripts/clock_checks.tcl)
+	grep -q 'over the clock path limit of 0.05 ns' $(CHECKS_DIR)/selftest/clocks_tight.log
+	@echo "check-clocks-selftest: the database without a tree and the tight limit were both rejected"
+
+checks-selftest: check-scan-selftest check-xprop-selftest check-sram-slew-selftest check-clocks-selftest
