@@ -49,6 +49,32 @@ signoff-function:
 signoff-early:
 	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out $(SIGNOFF_DIR)/early -j $(NUM_CORES)
 
+# The whole sign-off: every stage to GDS, the command, then the project's
+# own checks on the final layout. It takes hours, so it is not part of CI.
+FINAL_DB := $(RESULTS)/6_final.odb
+
+.PHONY: signoff signoff-run signoff-own
+
+# A failing step does not stop the later ones; the target fails at the end.
+signoff: kit
+	$(MAKE) --no-print-directory finish
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k signoff-own || status=1; \
+	exit $$status
+
+signoff-run:
+	$(SIGNOFF) --out $(SIGNOFF_DIR)/appleby_maps -j $(NUM_CORES)
+
+signoff-own:
+	$(MAKE) --no-print-directory check-cells NETLIST=$(RESULTS)/6_final.v
+	$(MAKE) --no-print-directory check-cells NETLIST=$(RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory check-scan DB=$(FINAL_DB)
+	$(MAKE) --no-print-directory check-xprop
+	$(MAKE) --no-print-directory check-sram-slew DB=$(FINAL_DB)
+	$(MAKE) --no-print-directory check-clocks DB=$(FINAL_DB)
+	$(MAKE) --no-print-directory checks-selftest DB=$(FINAL_DB)
+
 # The test command of the README, run by CI on a clean checkout
 CI_STEPS := kit signoff-function bench model-check model-cases ci-place selftest signoff-early
 
