@@ -115,9 +115,13 @@ FLOW_MAKE   = $(PIN) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
               SC_LEF=$(CURDIR)/$(KIT_DIR)/sky130_fd_sc_hd_merged.lef \
               DONT_USE_CELLS="$$(tr '\n' ' ' < $(CURDIR)/$(KIT_DIR)/dont_use.txt)"
 
-FLOW_INPUTS = $(KIT_STAMP) rtl-files
+FLOW_INPUTS = source-times $(KIT_STAMP) rtl-files
 
-.PHONY: rtl-files
+# Unchanged sources take their commit time, so that kept results are reused.
+.PHONY: source-times rtl-files
+source-times:
+	@scripts/source_times.sh
+
 rtl-files:
 	@test -n "$(strip $(RTL_FILES))" || { echo "no RTL files: design.json has no \"files\" and RTL_FILES is empty"; exit 1; }
 

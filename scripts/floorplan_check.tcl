@@ -208,12 +208,14 @@ proc pin_place {name} {
   return {}
 }
 
+# A pin shape is 2 um deep and ends on the die boundary, so its centre lies
+# 1 um inside the edge.
 proc edge_of {x y} {
   global die_width die_height
-  if {$y < 1.0} { return south }
-  if {$y > $die_height - 1.0} { return north }
-  if {$x < 1.0} { return west }
-  if {$x > $die_width - 1.0} { return east }
+  if {$y <= 1.5} { return south }
+  if {$y >= $die_height - 1.5} { return north }
+  if {$x <= 1.5} { return west }
+  if {$x >= $die_width - 1.5} { return east }
   return inside
 }
 
