@@ -87,8 +87,12 @@ set_input_delay  {*}$ts_clock -min 0.0  [get_ports {ts_time[*] ts_build}]
 # setup check: a reset edge must reach its synchroniser and the flops'
 # clear pins within one core_clk period. Hold is not checked, since the
 # assertion is asynchronous.
-set_input_delay  {*}$core_clock 0.0        [get_ports core_rst_n]
-set_input_delay  {*}$ts_clock   0.0        [get_ports ts_rst_n]
+# Here the resets count from the clock edge itself, not from the tree's
+# mean arrival: with test_mode free, core_rst_n also reaches every clear pin
+# through the synchroniser's bypass, and a bound that ignores clock latency
+# would otherwise be charged the whole insertion delay.
+set_input_delay  -clock core_clk 0.0       [get_ports core_rst_n]
+set_input_delay  -clock ts_clk   0.0       [get_ports ts_rst_n]
 set_max_delay 12.5 -ignore_clock_latency -from [get_ports {core_rst_n ts_rst_n}]
 set_false_path -hold                     -from [get_ports {core_rst_n ts_rst_n}]
 
@@ -112,5 +116,14 @@ set_false_path -hold                     -from [get_clocks ts_clk] -to [get_cloc
 set_max_delay 12.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ts_clk]
 set_false_path -hold                     -from [get_clocks core_clk] -to [get_clocks ts_clk]
 # The timestamp pins meet core_clk only behind the mux in test, where the
-# shift mode times them against core_clk with their own budget.
-set_false_path -from [get_ports {ts_time[*] ts_build}] -to [get_clocks core_clk]
+# shift mode times them against core_clk with their own budget. Their hold
+# there is kept, from the tree's mean arrival as in the shift mode, so that
+# hold repair covers them. Setup against core_clk is removed, because the
+# 40 ns budget of the functional mode does not fit its period.
+set_input_delay  {*}$core_clock -min 0.0 -add_delay [get_ports {ts_time[*] ts_build}]
+set_false_path -setup -from [get_ports {ts_time[*] ts_build}] -to [get_clocks core_clk]
+# scan_en switches only in test, where ts_clk is stopped and the mux clocks
+# the timestamp registers from core_clk. Its paths into them keep their
+# core_clk capture, and the ts_clk capture, which would count the tree's
+# mean arrival against a bound without clock latency, is removed.
+set_false_path -from [get_ports scan_en] -to [get_clocks ts_clk]

@@ -75,7 +75,10 @@ export IO_PLACER_V        = met2
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
-export PLACE_DENSITY      = 0.50
+# Cells cover about 11% of the free core, so a low target density costs
+# little wire and keeps the crossings beside the SRAM pin edges open for
+# the clock tree, repair buffers and pin drivers that come after placement.
+export PLACE_DENSITY      = 0.35
 export GPL_TIMING_DRIVEN  = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 
@@ -85,12 +88,17 @@ export PRE_DETAIL_PLACE_TCL  = $(HOOKS)/legalise.tcl
 # ---------------------------------------------------------------------------
 # Clock tree and repair
 # ---------------------------------------------------------------------------
-# Port budgets follow the tree, so the SDC is read again after it is built
-# and repair runs from the hook.
+# The core_clk tree is built by PRE_CTS_TCL. The stock builder is then
+# given only ts_clk, whose one load is the buffer at its pin, so it adds
+# nothing. Port budgets follow the tree, so the SDC is read again after it
+# is built and repair runs from the hook.
+export PRE_CTS_TCL        = $(HOOKS)/pre_cts.tcl
+export CTS_ARGS           = -clk_nets ts_clk -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL        = $(HOOKS)/legalise.tcl
 export POST_CTS_TCL       = $(HOOKS)/post_cts.tcl
 export HOLD_SLACK_MARGIN  = 0.05
+# The SRAM pin drivers are buffers that no timing move may remove.
+export SKIP_BUFFER_REMOVAL = 1
 export SETUP_SLACK_MARGIN = 0.0
 
 # ---------------------------------------------------------------------------
@@ -98,7 +106,10 @@ export SETUP_SLACK_MARGIN = 0.0
 # ---------------------------------------------------------------------------
 export MIN_ROUTING_LAYER  = met1
 export MAX_ROUTING_LAYER  = met4
+# More rounds than the stock 30 for the last overflow at the pin edges
+export GLOBAL_ROUTE_ARGS  = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/post_global_route.tcl
 
 # ---------------------------------------------------------------------------
 # Reports

@@ -147,7 +147,7 @@ if {[info exists flow_state] && [info exists flow_param] && [dict size $stores] 
       check {$gap < 0.01 || $gap >= 60.0} [format "%s is %.1f um from the core's %s edge" [$inst getName] $gap $edge]
     }
     set grid_offset [expr {fmod($top, 6.9)}]
-    check {abs($grid_offset - 0.8) < 0.01} [format "%s top edge is %.3f um above the 6.9 um grid, not 0.8" [$inst getName] $grid_offset]
+    check {abs($grid_offset - 1.2) < 0.01} [format "%s top edge is %.3f um above the 6.9 um grid, not 1.2" [$inst getName] $grid_offset]
     foreach other $macros {
       if {$other eq $inst || [$other getName] < [$inst getName]} {
         continue

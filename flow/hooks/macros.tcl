@@ -52,10 +52,13 @@ set spine         350.0
 set band_gap      150.0
 set flow_gap      150.0
 
-# A macro's top edge sits 0.8 um above a multiple of the 6.9 um routing grid
-# cell, the offset that routed clean over SRAM tops on this kit.
+# A macro's top edge sits 1.2 um above a multiple of the 6.9 um global
+# routing cell. The pins on that edge reach 1.06 um into the macro, so they
+# lie wholly in the cell row that holds the edge. At 0.8 um they crossed
+# into the blocked row below, and global routing counted each such pin as
+# an overflow that no rerouting removes.
 proc top_on_grid {top} {
-  return [expr {floor(($top - 0.8) / 6.9) * 6.9 + 0.8}]
+  return [expr {floor(($top - 1.2) / 6.9) * 6.9 + 1.2}]
 }
 
 set upper_top    [top_on_grid [expr {$core_top - $north_channel}]]

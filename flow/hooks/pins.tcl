@@ -27,7 +27,8 @@ proc bus_bits {name width} {
 }
 
 # Spread pins evenly from one coordinate to another along an edge, each on
-# a routing track of its layer.
+# a routing track of its layer. A pin is centred 1 um inside the edge, so
+# that its 2 um shape ends exactly on the die boundary.
 proc place_edge_pins {names edge from to} {
   upvar die_width die_width die_height die_height
   set count [llength $names]
@@ -38,15 +39,15 @@ proc place_edge_pins {names edge from to} {
     switch $edge {
       south {
         set x [expr {round(($along - 0.23) / 0.46) * 0.46 + 0.23}]
-        place_pin -pin_name $name -layer met2 -location [list $x 0] -pin_size {0.28 2.0}
+        place_pin -pin_name $name -layer met2 -location [list $x 1.0] -pin_size {0.28 2.0}
       }
       west {
         set y [expr {round(($along - 0.34) / 0.68) * 0.68 + 0.34}]
-        place_pin -pin_name $name -layer met3 -location [list 0 $y] -pin_size {2.0 0.30}
+        place_pin -pin_name $name -layer met3 -location [list 1.0 $y] -pin_size {2.0 0.30}
       }
       east {
         set y [expr {round(($along - 0.34) / 0.68) * 0.68 + 0.34}]
-        place_pin -pin_name $name -layer met3 -location [list $die_width $y] -pin_size {2.0 0.30}
+        place_pin -pin_name $name -layer met3 -location [list [expr {$die_width - 1.0}] $y] -pin_size {2.0 0.30}
       }
     }
     incr index

@@ -3,12 +3,14 @@
 # ---------------------------------------------------------------------------
 source $::env(HOOKS)/legalise.tcl
 
-# Signals stay on met1 to met4, the clock on met3 and met4. The lower layers
-# lose more capacity to pin access and the rails; these adjustments routed
-# a flat block with six SRAMs on this kit. They are set here, after
-# placement, because the placer reads them too and would inflate cells.
-set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
+# Signals stay on met1 to met4, and the clock may use met2 to met4. The
+# lower layers lose capacity to pin access and the rails. The adjustments
+# are set here, after placement, because the placer reads them too and
+# would inflate cells. With the clock tree and repair in place, 0.45 and
+# 0.35 on met1 and met2 left twice the overflow of these values, at the
+# SRAM pin edges and in the band under the lower map row.
+set_routing_layers -signal met1-met4 -clock met2-met4
+set_global_routing_layer_adjustment met1 0.30
+set_global_routing_layer_adjustment met2 0.25
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.05
