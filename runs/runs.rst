@@ -15,3 +15,5 @@ ff_n40C_1v95, and area is standard-cell area without taps and fill.
 
    "r01", "detailed placement", "+1.559", "0", "+0.164", "0", "not routed", "445,736 (placed)", "r01-trial-placement.rst"
    "r02", "detailed placement", "+1.501", "0", "+0.166", "not run", "not routed", "304,615 (synthesis)", "r02-placement-depth2.rst"
+   "r03", "clock tree (stock builder)", "not recorded", "not recorded", "not recorded", "not run", "not routed", "not recorded", "r03-r06-clock-tree-and-global-route.rst"
+   "r06", "global route (failed, GRT-0116)", "+0.644 (after tree)", "0", "+0.041", "354", "not routed", "434,976 (after tree)", "r03-r06-clock-tree-and-global-route.rst"

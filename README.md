@@ -13,10 +13,10 @@ MAP message per channel on a 64-bit stream to the downstream framer. The
 block is one flat level, `appleby_maps`, on sky130_fd_sc_hd with a
 yield-approved cell subset and ten 512x32 SRAMs, at 80 MHz.
 
-![Placement coloured by unit](runs/r02/placement.png)
+![Placement coloured by unit](runs/r06/clock_tree_stage.png)
 
-Placement of run r02 (macros grey, slices blue, emitter red, ingress orange,
-flow table purple).
+Run r06 after the clock tree, coloured by unit (macros grey, slices blue,
+emitter red, ingress orange, flow table purple, pass sequencer green).
 
 ## Targets and results
 
@@ -25,24 +25,35 @@ measured figure and the run that gave it. The design is **not signed off**.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk at ss_100C_1v60 | 12.5 ns, 375 ps setup uncertainty, 5%/10% derates | WNS +1.501 ns, TNS 0 (placement, ideal clocks) | r02 |
-| Hold at ss and ff | 50 ps uncertainty | +0.166 ns (placement, ideal clocks) | r02 |
+| core_clk at ss_100C_1v60 | 12.5 ns, 375 ps setup uncertainty, 5%/10% derates | WNS +0.644 ns, TNS 0 after the clock tree (placement parasitics) | r06 |
+| Hold at ss and ff | 50 ps uncertainty | +0.121 ns (ss), +0.041 ns (ff) after the clock tree | r06 |
+| Shift mode at 20 MHz | setup and hold met | setup +5.747 ns, hold +0.188 ns (ss) after the clock tree | r06 |
 | MAP set within 2,600 cycles of the trigger | 2,600 | 877 (heaviest reachable set) | bench test=workload |
-| Cells | about 36,000 (ceiling 72,000) | 35,469 at synthesis | r02 |
+| Cells | about 36,000 (ceiling 72,000) | 35,469 at synthesis, 43,246 after the clock tree | r02, r06 |
 | Outline | 1.6:1 at 46% starting utilization | 3,339.6 x 2,086.2 um, 46.03% | r02 |
-| Full scan | 8 chains, balanced to one flop | 8 chains of 1,035 to 1,036 | r02 |
-| Cells off the approved subset | 0 | 0 in the placed netlist | r02 |
-| Static IR drop | 3% per rail | not measured yet | |
-| DRC, LVS, antennas | clean | not routed yet | |
+| Full scan | 8 chains, balanced to one flop | 8 chains of 1,035 to 1,036; check-scan shifts every chain clean on the first depth-2 tree database | r02 |
+| Cells off the approved subset | 0 | 0 in the netlist after the clock tree | r05 |
+| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% lines, 99.26% branches, 30/30 and 20/20 | signoff run cm2 |
+| Routing | met1 to met4, no overflow | global route ends with 354 overflow at the SRAM pin edges | r06 |
+| Static IR drop | 3% per rail | not measured | |
+| DRC, LVS, antennas | clean | not routed | |
 
 ## Status
 
 Closed: the specification, the reference model, the full RTL, the testbench
 (ten runs, all passing), coverage and mutants, the restricted view and the
-cell check, constraints for both modes, and the flow through placement with
-`signoff run --early` passing. Open: clock tree, routing, GDS, the full
-sign-off and the hand-off views. The figures above come from the commit that
-adds run r02's record.
+cell check, constraints for both modes, the flow through placement with
+`signoff run --early` passing, and the project's own checks (scan shift,
+four-state simulation, SRAM pin slew, clocks), each seen failing on a bad
+input. Open: the clock tree meets timing but neither its insertion nor its
+skew target, global routing still overflows at the SRAM pin edges, so there
+is no routed database, GDS, full sign-off run or hand-off view yet. RTL
+freeze has not been declared. The figures above come from the commit that
+adds run records r03 to r06.
+
+`make signoff` rebuilds every stage to GDS and then runs the sign-off
+command and the project's own checks; it has not completed, because the flow
+stops at global routing.
 
 ## Layout of the repository
 
@@ -78,4 +89,6 @@ model outside sign-off, the flow through placement, the check selftests and
 `signoff run --early` on the placed database. Other targets: `make kit`
 (restricted view), `make synth floorplan place cts route finish` (flow
 stages), `make bench`, `make model-check`, `make check-place`,
-`make check-floorplan`, `make check-cells`, `make selftest`.
+`make check-floorplan`, `make check-cells`, `make selftest`, the own checks
+`make check-scan check-xprop check-sram-slew check-clocks checks-selftest`,
+`make picture`, and `make signoff` for the whole sign-off (hours, outside CI).
