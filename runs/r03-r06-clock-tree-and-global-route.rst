@@ -96,9 +96,14 @@ The last report of r06::
    met4            456847         23129            5.06%             1 /  1 /  4
    [ERROR GRT-0116] Global routing finished with congestion.
 
-Usage is only 17% on met2 and met3, so the design is not short of tracks. The
-overflow is local to the pin edges and needs the pin-access fix, not a larger
-die.
+Usage is only 17% on met2 and met3, so the design is not short of tracks.
+The congestion report of r06 places every overflowing global-routing cell in
+two rows: 71 in the row from y = 1,952.7 um (the top edges of the upper map
+row, where dout1 faces the north channel) and 43 in the row from y = 1,179.9
+um (the top edges of the mirrored lower row, where port 0 faces the spine),
+with 3 more just below the first. Each of those cells overflows by one. The
+next run is to move those top edges so that the pins no longer share a
+partly blocked row, rather than to enlarge the die.
 
 5 Picture
 =========
