@@ -20,9 +20,10 @@ Block Specification.
 2 Hand-off views
 ================
 
-The Makefile builds every view from a clean checkout and the installed
-tools, from the routed database of the last flow run. Table 1 lists the
-views.
+The views are to be written from the routed database of the last flow run.
+The flow does not reach a routed database yet (run records r03 to r06), so
+no view has been built, and the Makefile has no target for them so far.
+Table 1 lists the views that the hand-off will hold.
 
 .. table:: Table 1. Hand-off views
 
