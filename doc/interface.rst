@@ -43,7 +43,7 @@ edge of core_clk.
    req_ready    1      out  core_clk  Request beat ready, driven from a register
    map_valid    1      out  core_clk  MAP beat valid
    map_data     64     out  core_clk  MAP beat (section 5)
-   map_kind     2      out  core_clk  Kind of MAP beat (Table 6)
+   map_kind     2      out  core_clk  Kind of MAP beat (Table 7)
    map_last     1      out  core_clk  Last beat of a channel message or an acknowledge
    map_ready    1      in   core_clk  MAP beat ready
    ts_time      32     in   ts_clk    Timestamp
@@ -63,14 +63,40 @@ registered signal that tells whether the input FIFO has room.
 ts_time and ts_build are sampled at every rising edge of ts_clk. The scan
 ports are used only when test_mode is high.
 
+2.1 Pin order
+-------------
+
+Both streams lie on the south edge in the node top's order, fixed at RTL
+freeze. Table 2 gives that order from west to east. The request stream takes
+the west half of the edge and the MAP stream the east half, with core_clk and
+core_rst_n between them. map_ready sits in the middle of the MAP data bits,
+because it drives the enables of the 64 output flops beside those pins
+without a register.
+
+.. table:: Table 2. South-edge pin order, west to east
+
+   ========  ==============================================================
+   Stream    Pins in order
+   ========  ==============================================================
+   Request   req_valid, req_data[0] to req_data[63], req_ready
+   Clock     core_rst_n, core_clk
+   MAP       map_valid, map_kind[0], map_kind[1], map_last, map_data[0] to
+             map_data[31], map_ready, map_data[32] to map_data[63]
+   ========  ==============================================================
+
+The pins of each group are spread evenly between 40 um inside the core edge
+and 60 um from the edge's centre, on met2 tracks. The placement script reads
+the order from flow/pin_order.tcl, and the floorplan check holds the placed
+pins to it.
+
 3 Request stream
 ================
 
-Bits [63:60] of req_data give the packet type of each beat. Table 2 gives the
+Bits [63:60] of req_data give the packet type of each beat. Table 3 gives the
 fields of each type. Bits that the table does not name are reserved, and they
 are ignored on input without a check.
 
-.. table:: Table 2. Request stream packets
+.. table:: Table 3. Request stream packets
 
    ===========  ============  ============================================================
    Type         Packet        Fields (req_data bits)
@@ -78,7 +104,7 @@ are ignored on input without a check.
    1            REQUEST       flow [56:48], minislots [15:0]
    2            FLOW_PARAM    flow [56:48], enable [32], rate [27:16],
                               bonding mask [15:0]
-   3            CLASS_TABLE   beat index [59:58], two classes per beat (Table 3)
+   3            CLASS_TABLE   beat index [59:58], two classes per beat (Table 4)
    4            CHANNEL       channel [51:48], minislot count [15:0]
    5            CONTENTION    channel [51:48], region [44], IUC [35:32], length [15:0]
    6            GLOBAL        SID base [45:32], MAP lead [31:0]
@@ -89,9 +115,9 @@ Bit c of a bonding mask stands for channel c. REQUEST is the only type that
 is not a configuration packet.
 
 Beat i of a class table (i from 0 to 3) carries classes 2i and 2i+1, as
-Table 3 shows.
+Table 4 shows.
 
-.. table:: Table 3. CLASS_TABLE beat i
+.. table:: Table 4. CLASS_TABLE beat i
 
    =======  ============  =====  =====
    Bits     Field         Width  Class
@@ -117,7 +143,7 @@ within 8 core_clk cycles.
 3.2 FLOW_PARAM
 --------------
 
-FLOW_PARAM writes the parameter word of its flow (Table 5). With enable 0 it
+FLOW_PARAM writes the parameter word of its flow (Table 6). With enable 0 it
 also clears the flow's state word, so that the token level and the pending
 count become 0. With enable 1 the state word is left as it is. The packet is
 acknowledged with OK.
@@ -163,11 +189,11 @@ section 7.
 4 Configuration and flow state
 ==============================
 
-Table 4 lists the configuration fields and their values after core reset.
+Table 5 lists the configuration fields and their values after core reset.
 The flow words are set to 0 by the reset sweep that follows core reset
 (section 9).
 
-.. table:: Table 4. Configuration fields
+.. table:: Table 5. Configuration fields
 
    ============================  =====  =====  ====================  ===========
    Field                         Width  Count  Written by            Reset value
@@ -188,10 +214,10 @@ The flow words are set to 0 by the reset sweep that follows core reset
    overrun flag                  1      1      dropped trigger       0
    ============================  =====  =====  ====================  ===========
 
-Table 5 gives the two words kept for each flow. The rate is the number of
+Table 6 gives the two words kept for each flow. The rate is the number of
 tokens, in minislots, that the flow gains in each MAP.
 
-.. table:: Table 5. Flow words
+.. table:: Table 6. Flow words
 
    =========  =======  ===========================
    Word       Bits     Field
@@ -207,10 +233,10 @@ tokens, in minislots, that the flow gains in each MAP.
 5 MAP stream
 ============
 
-map_kind tells the three kinds of beat apart, as Table 6 shows. Bits of
+map_kind tells the three kinds of beat apart, as Table 7 shows. Bits of
 map_data that the table does not name are 0, and map_kind 3 is never sent.
 
-.. table:: Table 6. MAP stream beats
+.. table:: Table 7. MAP stream beats
 
    ====  ===========  ====================================================  ===================
    Kind  Beat         map_data                                              map_last
@@ -230,9 +256,9 @@ beat are 0. The packet type of an
 acknowledge is the type of the packet that it answers. Its sequence number
 counts acknowledges from 0 after core reset, modulo 256.
 
-Table 7 lists the status codes of an acknowledge.
+Table 8 lists the status codes of an acknowledge.
 
-.. table:: Table 7. Acknowledge status
+.. table:: Table 8. Acknowledge status
 
    ======  =============  ==================================================
    Status  Name           Sent for
@@ -247,10 +273,10 @@ Table 7 lists the status codes of an acknowledge.
 5.1 Information elements
 ------------------------
 
-Every IE is a 32-bit word, laid out as Table 8 shows. The offset counts
+Every IE is a 32-bit word, laid out as Table 9 shows. The offset counts
 minislots from the start of the MAP.
 
-.. table:: Table 8. IE word
+.. table:: Table 9. IE word
 
    =======  ======  =====
    Bits     Field   Width
@@ -260,9 +286,9 @@ minislots from the start of the MAP.
    [13:0]   offset  14
    =======  ======  =====
 
-Table 9 gives the three kinds of IE.
+Table 10 gives the three kinds of IE.
 
-.. table:: Table 9. IE kinds
+.. table:: Table 10. IE kinds
 
    ==========  ===================================  ==============  ======================================
    IE          SID                                  IUC             Offset
@@ -449,11 +475,11 @@ A build in progress keeps its latched timestamp.
 
 The word, the valid bit and the toggle are cleared synchronously by ts_rst_n,
 which passes through two ts_clk flops without asynchronous reset. Assertion
-and release therefore both act two edges late. Table 10 gives the effect on
+and release therefore both act two edges late. Table 11 gives the effect on
 the ts_clk edges, where E is the first edge that samples ts_rst_n low and R
 the first edge that samples it high again.
 
-.. table:: Table 10. ts_clk edges around a timestamp reset
+.. table:: Table 11. ts_clk edges around a timestamp reset
 
    ==================  ==================================================
    ts_clk edge         Word, valid bit and toggle
@@ -471,9 +497,9 @@ and ts_rst_n itself is the synchronous clear.
 9 Resets
 ========
 
-Table 11 gives what each reset clears and its minimum length.
+Table 12 gives what each reset clears and its minimum length.
 
-.. table:: Table 11. Resets
+.. table:: Table 12. Resets
 
    ==========  ==================================================  =============================
    Reset       Clears                                              Minimum length
@@ -496,7 +522,7 @@ following effects at once:
 - any build is abandoned, and no further beat of its MAP set is sent
 - map_valid falls without waiting for a clock edge
 - req_ready is low
-- the configuration takes its reset values (Table 4)
+- the configuration takes its reset values (Table 5)
 - the acknowledge queue and the input FIFO are emptied
 
 After release the flow table is swept to 0 in 512 cycles, which disables
@@ -533,7 +559,7 @@ of the clear then sample it cleanly at least once, even when its first edge
 falls inside their setup and hold window, and a single cleared edge clears
 the whole word, the valid bit and the toggle. The minimum length counts
 these two sampling edges, and the clear acts two edges after the first clean
-sample (Table 10).
+sample (Table 11).
 
 9.3 Both resets
 ---------------
@@ -543,10 +569,10 @@ The two resets need no order. Each must meet its own minimum length.
 10 Same-resource cases
 ======================
 
-Table 12 gives the outcome wherever two events meet on one flow, one field
+Table 13 gives the outcome wherever two events meet on one flow, one field
 or one port, and states whether their order is free.
 
-.. table:: Table 12. Same-resource cases
+.. table:: Table 13. Same-resource cases
 
    +----------------------------------+------------------------------------------------------+----------------------+
    | Case                             | Outcome                                              | Order                |
@@ -598,7 +624,7 @@ or one port, and states whether their order is free.
    | count                            | When enabled again it starts at level 0 and pending  |                      |
    |                                  | count 0.                                             |                      |
    +----------------------------------+------------------------------------------------------+----------------------+
-   | timestamp reset during a         | The trigger is taken whole or lost (Table 10).       | ts_clk edge decides  |
+   | timestamp reset during a         | The trigger is taken whole or lost (Table 11).       | ts_clk edge decides  |
    | transfer                         |                                                      |                      |
    +----------------------------------+------------------------------------------------------+----------------------+
    | core reset during a build        | The MAP set stops at once and map_valid falls.       | not applicable       |

@@ -147,7 +147,7 @@ if {[info exists flow_state] && [info exists flow_param] && [dict size $stores] 
       check {$gap < 0.01 || $gap >= 60.0} [format "%s is %.1f um from the core's %s edge" [$inst getName] $gap $edge]
     }
     set grid_offset [expr {fmod($top, 6.9)}]
-    check {abs($grid_offset - 1.2) < 0.01} [format "%s top edge is %.3f um above the 6.9 um grid, not 1.2" [$inst getName] $grid_offset]
+    check {abs($grid_offset - 6.8) < 0.01} [format "%s top edge is %.3f um above the 6.9 um grid, not 0.1 um below it" [$inst getName] $grid_offset]
     foreach other $macros {
       if {$other eq $inst || [$other getName] < [$inst getName]} {
         continue
@@ -255,14 +255,17 @@ foreach {group edge names} $groups {
   }
 }
 
-# Stream bits in order along the edge
-foreach bus_name {req_data map_data} {
+# Stream pins in the node top's order, west to east
+source flow/pin_order.tcl
+foreach {stream names} [list request $::pin_order_request map $::pin_order_map] {
   set previous -1.0
-  foreach name [bus $bus_name 64] {
+  set previous_name ""
+  foreach name $names {
     set place [pin_place $name]
     if {[llength $place]} {
-      check {[lindex $place 0] > $previous} "$name is out of bit order"
+      check {[lindex $place 0] > $previous} "$stream pin $name is not east of $previous_name"
       set previous [lindex $place 0]
+      set previous_name $name
     }
   }
 }

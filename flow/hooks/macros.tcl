@@ -52,13 +52,17 @@ set spine         350.0
 set band_gap      150.0
 set flow_gap      150.0
 
-# A macro's top edge sits 1.2 um above a multiple of the 6.9 um global
-# routing cell. The pins on that edge reach 1.06 um into the macro, so they
-# lie wholly in the cell row that holds the edge. At 0.8 um they crossed
-# into the blocked row below, and global routing counted each such pin as
-# an overflow that no rerouting removes.
+# A macro's top edge sits 0.1 um below a multiple of the 6.9 um global
+# routing cell, so that the macro fills the cell row that holds its top pins
+# and the row above is wholly free. The global router blocks the upward
+# edges of a row that a macro covers even in part, and gives each pin on a
+# north edge one track up: a row that the macro covers only at its bottom is
+# then a dead end for the cells placed in its free part. With the edge 1.2 um
+# above the grid, 70 and 42 cells of those two rows overflowed by one (run
+# r06); on the same placed database moved to 0.1 um below, global routing
+# ended with none.
 proc top_on_grid {top} {
-  return [expr {floor(($top - 1.2) / 6.9) * 6.9 + 1.2}]
+  return [expr {floor(($top + 0.1) / 6.9) * 6.9 - 0.1}]
 }
 
 set upper_top    [top_on_grid [expr {$core_top - $north_channel}]]

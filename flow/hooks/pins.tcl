@@ -2,8 +2,11 @@
 # pins.tcl : places every top-level pin by edge and interface
 # ---------------------------------------------------------------------------
 # Both streams sit on the south edge (requests in the west half, MAP stream
-# in the east half, each in bit order), clock and reset between them, the
-# timestamp on the west edge beside the synchroniser, test ports on the east.
+# in the east half, each in the node top's order of flow/pin_order.tcl),
+# clock and reset between them, the timestamp on the west edge beside the
+# synchroniser, test ports on the east.
+
+source [file dirname $::env(HOOKS)]/pin_order.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -59,13 +62,11 @@ proc place_edge_pins {names edge from to} {
 # ===========================================================================
 set middle [expr {($core_left + $core_right) / 2.0}]
 
-set request [concat req_valid [bus_bits req_data 64] req_ready]
-place_edge_pins $request south [expr {$core_left + 40.0}] [expr {$middle - 60.0}]
+place_edge_pins $::pin_order_request south [expr {$core_left + 40.0}] [expr {$middle - 60.0}]
 
 place_edge_pins {core_rst_n core_clk} south [expr {$middle - 10.0}] [expr {$middle + 10.0}]
 
-set map [concat map_valid [bus_bits map_data 64] [bus_bits map_kind 2] map_last map_ready]
-place_edge_pins $map south [expr {$middle + 60.0}] [expr {$core_right - 40.0}]
+place_edge_pins $::pin_order_map south [expr {$middle + 60.0}] [expr {$core_right - 40.0}]
 
 # ===========================================================================
 # West edge
