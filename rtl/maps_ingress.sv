@@ -384,7 +384,10 @@ module maps_ingress (
   logic        ack_push;
   logic [3:0]  ack_status;
   logic [7:0]  ack_sequence_q;
-  logic [15:0] ack_entry_q [0:3];
+  // Packed, so that synthesis keeps the register names of the RTL. As an
+  // unpacked array it became a memory, whose constant bit was dropped and
+  // the bits above it renumbered.
+  logic [3:0][15:0] ack_entry_q;
   logic [1:0]  ack_write_q;
   logic [1:0]  ack_read_q;
   logic        ack_pop;

@@ -31,8 +31,10 @@ module maps_pass_seq (
   // These follow the live table every cycle. The table is constant from the
   // end of the drain, and the reservation phase outlasts the cycle that they
   // need to settle.
-  logic [7:0] nonempty_q;
-  logic [8:0] size_minus1_q [0:7];
+  // Packed, so that synthesis keeps the register names of the RTL. As an
+  // unpacked array it became a memory, whose words were merged and renamed.
+  logic [7:0]      nonempty_q;
+  logic [7:0][8:0] size_minus1_q;
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 8; c++) begin
