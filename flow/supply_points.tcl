@@ -40,5 +40,9 @@ foreach name {VDD VSS} {
     lappend entries [format {["met5", %.2f, %.2f]} {*}$point]
   }
   puts "# $name: [llength $points] strap ends"
-  puts "sources.$name = \[[join $entries {, }]\]"
+  puts "sources.$name = \["
+  foreach entry $entries {
+    puts "  $entry,"
+  }
+  puts "\]"
 }

@@ -1,7 +1,7 @@
 # ---------------------------------------------------------------------------
 # appleby_maps.toml : sign-off configuration of appleby_maps
 # ---------------------------------------------------------------------------
-include = "signoff/appleby_maps.limits.toml"
+include = ["signoff/appleby_maps.limits.toml", "signoff/appleby_maps.supply.toml"]
 design  = "design.json"
 patience = 4
 
@@ -23,6 +23,22 @@ gds   = "$results/6_final.gds"
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef  = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+# The address, mask and select pins carry a 0.04 ns transition limit in the
+# SRAM's typical view that no cell of the subset meets. A drive-8 buffer
+# beside each pin gives 0.07 ns at ss; the pins are held to the SDC's limit.
+[[timing.macro_pin]]
+name   = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*",
+          "*/u_macro/csb0", "*/u_macro/csb1", "*/u_macro/web0"]
+reason = "0.04 ns pin limit of the typical view, below any drive-8 buffer; each pin has its own buffer beside it"
+
+# ---------------------------------------------------------------------------
+# Supply feed points
+# ---------------------------------------------------------------------------
+# The committed feed points must match those of the routed database.
+[[rebuilt]]
+committed = "signoff/appleby_maps.supply.toml"
+built     = "build/supply/appleby_maps.supply.toml"
 
 # ---------------------------------------------------------------------------
 # Scan
