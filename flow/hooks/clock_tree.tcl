@@ -14,7 +14,7 @@
 
 # The flow sources hooks inside a procedure, so what the procedures below
 # share is declared global.
-global block db dbu buffer_models macro_boxes core_x0 core_y0 core_x1 core_y1 \
+global repeat_um repeat_index block db dbu buffer_models macro_boxes core_x0 core_y0 core_x1 core_y1 \
   site_width row_height wire_cap_per_um arrivals ranges children pad_master pad_index macro_rows
 
 set block [ord::get_db_block]
@@ -254,6 +254,29 @@ proc bisect {entries limit {minimum 3}} {
                  [bisect [lrange $sorted $half end] $limit $minimum]]
 }
 
+# A branch longer than 350 um gets clkbuf_8 repeaters along its straight
+# line. The load estimate of a cluster undercounts a few far-apart entries,
+# whose nets reached 1.4 ns of slew at ss without them.
+set repeat_um    350.0
+set repeat_index 0
+
+proc connect_branch {iterm net from} {
+  global repeat_um repeat_index dbu
+  lassign [iterm_point $iterm] x y
+  lassign $from x0 y0
+  set length [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
+  set count [expr {int(ceil($length / $repeat_um)) - 1}]
+  for {set step 1} {$step <= $count} {incr step} {
+    set fraction [expr {$step / double($count + 1)}]
+    set point [list [expr {round($x0 + ($x - $x0) * $fraction)}] [expr {round($y0 + ($y - $y0) * $fraction)}]]
+    set repeater [place_buffer "clock_repeat_$repeat_index" $point]
+    incr repeat_index
+    [$repeater findITerm A] connect $net
+    set net [[$repeater findITerm X] getNet]
+  }
+  $iterm connect $net
+}
+
 # Drives each cluster from a new buffer at its centre, and returns the
 # buffers' inputs as the entries of the next level.
 proc drive_clusters {clusters prefix target} {
@@ -262,8 +285,9 @@ proc drive_clusters {clusters prefix target} {
   foreach cluster $clusters {
     set buffer [place_buffer "${prefix}_$index" [cluster_centre $cluster] [cluster_load $cluster] $target]
     set net [[$buffer findITerm X] getNet]
+    set from [iterm_point [$buffer findITerm X]]
     foreach entry $cluster {
-      [lindex $entry 3] connect $net
+      connect_branch [lindex $entry 3] $net $from
     }
     set input [$buffer findITerm A]
     lassign [iterm_point $input] x y
@@ -356,12 +380,12 @@ foreach iterm [concat $wide_gates $muxes] {
     set entries [drive_clusters [bisect $entries $tree_cap_limit 4] clock_gate_${gate_index}_$depth $tree_target]
     incr depth
   }
-  foreach entry $entries {
-    [lindex $entry 3] connect $gated_net
-  }
   # The gate moves to the middle of what it drives.
   lassign [legal_point {*}[cluster_centre $entries]] x y
   $gate setLocation $x $y
+  foreach entry $entries {
+    connect_branch [lindex $entry 3] $gated_net [list $x $y]
+  }
   dict lappend by_depth $depth {*}[entries_of [list $iterm]]
   incr gate_index
 }
