@@ -85,6 +85,30 @@ ci:
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# GDS, routed netlist, parasitics and constraints of the routed block, with
+# an abstract and a timing model for each corner, each in its own session.
+VIEWS_DIR     := $(BUILD)/views
+VIEW_CORNERS  := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+.PHONY: views
+views: $(KIT_STAMP)
+	mkdir -p $(VIEWS_DIR)
+	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/appleby_maps.gds
+	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/appleby_maps.v
+	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/appleby_maps.spef
+	cp constraints/appleby_maps_func.sdc constraints/appleby_maps_shift.sdc $(VIEWS_DIR)/
+	for corner in $(VIEW_CORNERS); do \
+	  KIT_DIR=$(CURDIR)/$(KIT_DIR) VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR) VIEWS_CORNER=$$corner \
+	  VIEWS_ODB=$(CURDIR)/$(RESULTS)/6_final.odb VIEWS_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef \
+	  VIEWS_SDC=$(CURDIR)/constraints/appleby_maps_func.sdc \
+	  $(PIN) openroad -no_init -exit -threads 1 flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 || exit 1; \
+	  test -s $(VIEWS_DIR)/appleby_maps_$$corner.lib || exit 1; \
+	done
+	test -s $(VIEWS_DIR)/appleby_maps.lef
+
+# ---------------------------------------------------------------------------
 # Restricted view
 # ---------------------------------------------------------------------------
 KIT_STAMP  := $(KIT_DIR)/.built
@@ -98,9 +122,11 @@ $(KIT_STAMP): scripts/restricted_view.py
 # ---------------------------------------------------------------------------
 # Flow (OpenROAD-flow-scripts)
 # ---------------------------------------------------------------------------
-RESULTS    := $(FLOW_DIR)/results/sky130hd/appleby_maps/base
-REPORTS    := $(FLOW_DIR)/reports/sky130hd/appleby_maps/base
-LOGS       := $(FLOW_DIR)/logs/sky130hd/appleby_maps/base
+# FLOW_VARIANT names a second results folder, for a trial beside the main run.
+FLOW_VARIANT ?= base
+RESULTS    := $(FLOW_DIR)/results/sky130hd/appleby_maps/$(FLOW_VARIANT)
+REPORTS    := $(FLOW_DIR)/reports/sky130hd/appleby_maps/$(FLOW_VARIANT)
+LOGS       := $(FLOW_DIR)/logs/sky130hd/appleby_maps/$(FLOW_VARIANT)
 
 # The platform assigns LIB_FILES, SC_LEF and DONT_USE_CELLS itself, so the
 # restricted view is given on the command line, where it wins.
@@ -111,6 +137,7 @@ FLOW_MAKE   = $(PIN) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
               KIT_DIR=$(CURDIR)/$(KIT_DIR) \
               RTL_FILES="$(abspath $(RTL_FILES))" \
               NUM_CORES=$(NUM_CORES) \
+              FLOW_VARIANT=$(FLOW_VARIANT) \
               LIB_FILES="$(CURDIR)/$(KIT_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(CURDIR)/$(KIT_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" \
               SC_LEF=$(CURDIR)/$(KIT_DIR)/sky130_fd_sc_hd_merged.lef \
               DONT_USE_CELLS="$$(tr '\n' ' ' < $(CURDIR)/$(KIT_DIR)/dont_use.txt)"

@@ -85,9 +85,11 @@ set_input_delay  {*}$ts_clock -min 0.0  [get_ports {ts_time[*] ts_build}]
 # that the synchroniser inputs are constrained, and the bound replaces the
 # setup check: a reset edge must reach its synchroniser and the flops'
 # clear pins within one core_clk period. Hold is not checked, since the
-# assertion is asynchronous.
-set_input_delay  {*}$core_clock 0.0        [get_ports core_rst_n]
-set_input_delay  {*}$ts_clock   0.0        [get_ports ts_rst_n]
+# assertion is asynchronous. The bound counts from the clock edge itself,
+# not from the tree's mean arrival, which it would otherwise be charged
+# in full (11.9 ns in run r08).
+set_input_delay  -clock core_clk 0.0       [get_ports core_rst_n]
+set_input_delay  -clock ts_clk   0.0       [get_ports ts_rst_n]
 set_max_delay 12.5 -ignore_clock_latency -from [get_ports {core_rst_n ts_rst_n}]
 set_false_path -hold                     -from [get_ports {core_rst_n ts_rst_n}]
 

@@ -96,7 +96,9 @@ export PRE_CTS_TCL        = $(HOOKS)/pre_cts.tcl
 export CTS_ARGS           = -clk_nets ts_clk -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL       = $(HOOKS)/post_cts.tcl
-export HOLD_SLACK_MARGIN  = 0.05
+# Hold is repaired with 0.15 ns in hand: after extraction run r08 missed
+# hold by up to 0.5 ns where the flow had seen +0.05.
+export HOLD_SLACK_MARGIN  = 0.15
 # The SRAM pin drivers are buffers that no timing move may remove.
 export SKIP_BUFFER_REMOVAL = 1
 export SETUP_SLACK_MARGIN = 0.0
@@ -110,6 +112,8 @@ export MAX_ROUTING_LAYER  = met4
 export GLOBAL_ROUTE_ARGS  = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/post_global_route.tcl
+# Antenna repair runs once, in POST_GLOBAL_ROUTE_TCL, with a margin.
+export SKIP_ANTENNA_REPAIR = 1
 
 # ---------------------------------------------------------------------------
 # Reports

@@ -5,6 +5,14 @@
 # net can lengthen it, and each repair after detailed routing costs another
 # detailed route.
 repair_antennas -iterations 5 -ratio_margin 30
+
+# The diodes load their nets after the flow's own repair, so slew and
+# capacitance are repaired again on the global routes.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design_helper
+detailed_placement
+global_route -end_incremental
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 

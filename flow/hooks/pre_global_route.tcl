@@ -14,3 +14,8 @@ set_global_routing_layer_adjustment met1 0.30
 set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.05
+
+# Repair after global routing keeps 20% of slew and capacitance in hand,
+# since detailed routes and antenna diodes load the nets further.
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN)  20

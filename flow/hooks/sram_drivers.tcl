@@ -1,10 +1,12 @@
 # ---------------------------------------------------------------------------
-# sram_drivers.tcl : a buffer placed beside each SRAM control input
+# sram_drivers.tcl : a buffer placed beside each SRAM input
 # ---------------------------------------------------------------------------
 # The address, mask, chip-select and write-enable pins carry a transition
-# limit that only a driver right at the pin comes near. Each such pin gets
-# its own buf_8 just outside the macro edge that holds it, on a net of its
-# own. The flow keeps repair from removing buffers (SKIP_BUFFER_REMOVAL),
+# limit that only a driver right at the pin comes near. The data pins are
+# driven the same way because the macro states 0.06 um2 of gate on each
+# input: a long wire into one drew up to 90 antenna diodes (run r08), whose
+# load then broke the slew limit. Each input pin gets its own buf_8 just
+# outside the macro edge that holds it, on a net of its own. The flow keeps repair from removing buffers (SKIP_BUFFER_REMOVAL),
 # and buf_8 is the largest buffer of the view, so repair cannot take the
 # driver away. dont_touch is not used: hold repair stops with RSZ-3009 on
 # a net whose only load is a dont_touch cell.
@@ -28,7 +30,7 @@ foreach inst [$block getInsts] {
   set macro_box [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
-    if {![$iterm isInputSignal] || ![regexp {^(addr[01]|wmask0|csb[01]|web0)\[?} $pin]} {
+    if {![$iterm isInputSignal] || ![regexp {^(addr[01]|din0|wmask0|csb[01]|web0)\[?} $pin]} {
       continue
     }
     set net [$iterm getNet]
