@@ -9,8 +9,8 @@ repair_antennas -iterations 5 -ratio_margin 30
 # The diodes load their nets after the flow's own repair, so slew and
 # capacitance are repaired again on the global routes.
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_design_helper
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
