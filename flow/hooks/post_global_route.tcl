@@ -7,8 +7,10 @@
 repair_antennas -iterations 5 -ratio_margin 30
 
 # The diodes load their nets after the flow's own repair, so slew and
-# capacitance are repaired again on the global routes.
-estimate_parasitics -global_routing
+# capacitance are repaired again. On the global routes repair_design
+# stopped here with EST-0104 (inconsistent parasitics state), so it works
+# on placement estimates.
+estimate_parasitics -placement
 repair_design_helper
 global_route -start_incremental
 detailed_placement
