@@ -31,6 +31,9 @@ all: place
 # flow on other sources.
 RTL_FILES  ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
+# FLOW_VARIANT names a second results folder, for a trial beside the main run.
+FLOW_VARIANT ?= base
+
 include mk/bench.mk
 include mk/checks.mk
 
@@ -51,7 +54,7 @@ signoff-early:
 
 # The whole sign-off: every stage to GDS, the command, then the project's
 # own checks on the final layout. It takes hours, so it is not part of CI.
-FINAL_DB := $(RESULTS)/6_final.odb
+FINAL_DB  = $(RESULTS)/6_final.odb
 
 .PHONY: signoff signoff-run signoff-own
 
@@ -66,13 +69,25 @@ signoff: kit
 signoff-run: supply-points
 	$(SIGNOFF) --out $(SIGNOFF_DIR)/appleby_maps -j $(NUM_CORES)
 
-signoff-own:
+# Each own check is a target of its own, so that make -k runs them all.
+OWN_CHECKS := own-cells-netlist own-cells-gds own-scan own-xprop own-sram-slew own-clocks own-selftest
+.PHONY: $(OWN_CHECKS)
+
+signoff-own: $(OWN_CHECKS)
+
+own-cells-netlist:
 	$(MAKE) --no-print-directory check-cells NETLIST=$(RESULTS)/6_final.v
+own-cells-gds:
 	$(MAKE) --no-print-directory check-cells NETLIST=$(RESULTS)/6_final.gds
+own-scan:
 	$(MAKE) --no-print-directory check-scan DB=$(FINAL_DB)
+own-xprop:
 	$(MAKE) --no-print-directory check-xprop
+own-sram-slew:
 	$(MAKE) --no-print-directory check-sram-slew DB=$(FINAL_DB)
+own-clocks:
 	$(MAKE) --no-print-directory check-clocks DB=$(FINAL_DB)
+own-selftest:
 	$(MAKE) --no-print-directory checks-selftest DB=$(FINAL_DB)
 
 # The test command of the README, run by CI on a clean checkout
@@ -122,8 +137,6 @@ $(KIT_STAMP): scripts/restricted_view.py
 # ---------------------------------------------------------------------------
 # Flow (OpenROAD-flow-scripts)
 # ---------------------------------------------------------------------------
-# FLOW_VARIANT names a second results folder, for a trial beside the main run.
-FLOW_VARIANT ?= base
 RESULTS    := $(FLOW_DIR)/results/sky130hd/appleby_maps/$(FLOW_VARIANT)
 REPORTS    := $(FLOW_DIR)/reports/sky130hd/appleby_maps/$(FLOW_VARIANT)
 LOGS       := $(FLOW_DIR)/logs/sky130hd/appleby_maps/$(FLOW_VARIANT)
@@ -167,6 +180,31 @@ do-drt: $(FLOW_INPUTS)
 
 do-gds: $(FLOW_INPUTS)
 	$(FLOW_MAKE) gds
+
+# ECO on the routed block: slew, capacitance and hold repair on the
+# sign-off extraction of ECO_FROM, written as the fill stage of the results
+# folder ECO_VARIANT, whose report and GDS the flow then makes.
+ECO_FROM        ?= base
+ECO_VARIANT     ?= eco
+ECO_PARASITICS  ?= $(SIGNOFF_DIR)/appleby_maps/parasitics
+ECO_HOLD_MARGIN ?= 0.10
+ECO_RESULTS      = $(FLOW_DIR)/results/sky130hd/appleby_maps/$(ECO_VARIANT)
+ECO_REPORTS      = $(FLOW_DIR)/reports/sky130hd/appleby_maps/$(ECO_VARIANT)
+
+.PHONY: eco
+eco: $(KIT_STAMP)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(FLOW_DIR)/logs/sky130hd/appleby_maps/$(ECO_VARIANT)
+	test -f $(ECO_PARASITICS)/ss_100C_1v60.spef && test -f $(ECO_PARASITICS)/ff_n40C_1v95.spef
+	cp $(FLOW_DIR)/results/sky130hd/appleby_maps/$(ECO_FROM)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_DIR)/results/sky130hd/appleby_maps/$(ECO_FROM)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	KIT_DIR=$(CURDIR)/$(KIT_DIR) FLOW_HOME=$(FLOW_HOME) PROJECT_SDC=$(CURDIR)/constraints/appleby_maps_flow.sdc \
+	  ECO_ODB=$(CURDIR)/$(FLOW_DIR)/results/sky130hd/appleby_maps/$(ECO_FROM)/6_final.odb \
+	  ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) ECO_RESULTS=$(CURDIR)/$(ECO_RESULTS) \
+	  ECO_REPORTS=$(CURDIR)/$(ECO_REPORTS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
+	  $(PIN) openroad -no_init -exit -threads $(NUM_CORES) flow/eco.tcl 2>&1 | tee $(ECO_REPORTS)/eco.log
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # Slack, clock arrival, cells and SRAM pin slew of one stage, in every mode
 # at both corners, one session each. STAGE is the database's stem (4_cts,
