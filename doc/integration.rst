@@ -20,10 +20,14 @@ Block Specification.
 2 Hand-off views
 ================
 
-The views are to be written from the routed database of the last flow run.
-The flow does not reach a routed database yet (run records r03 to r06), so
-no view has been built, and the Makefile has no target for them so far.
-Table 1 lists the views that the hand-off will hold.
+`make views` writes the views from the routed database of the last flow
+run into build/views/. Table 1 lists them. Each timing model is written in
+an OpenROAD session of its own, with its corner's Liberty loaded alone,
+because a model written with several corners loaded takes the slow
+clock-to-output at every corner, which hides hold misses at the top. The
+models are written without the SDC's port drivers and loads, and their
+clock-to-output includes the block's clock insertion delay (about 10.5 ns
+at ss_100C_1v60 in run r10).
 
 .. table:: Table 1. Hand-off views
 
@@ -36,7 +40,8 @@ Table 1 lists the views that the hand-off will hold.
    Liberty                   timing model at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each
                              written in a session with its own corner loaded alone
    routed netlist            Verilog after scan insertion, clock tree and repair
-   SPEF                      extracted parasitics for each corner
+   SPEF                      parasitics extracted by the flow (the sign-off command extracts each
+                             corner again for its own timing)
    SDC                       the block's constraints for the modes func and shift
    restricted-view script    builds the yield-approved view of sky130_fd_sc_hd from the installed
                              PDK at build time, and the top draws its own cells from it
@@ -44,16 +49,13 @@ Table 1 lists the views that the hand-off will hold.
                              yield-approved list, and fails if there is one
    ========================  ======================================================================
 
-The Liberty views are written one corner per session because a view written
-with several corners loaded takes the slow clock-to-output at every corner,
-which hides hold misses at the top.
-
 3 Pins
 ======
 
 Table 2 gives the side of each group of pins. The pin order inside each
-stream follows the node top and is recorded at RTL freeze, together with the
-die outline.
+stream is the node top's, fixed at RTL freeze and given in the Appleby-MAPS
+Interface Specification, section 2.1. The die outline is 3,339.6 um by
+2,086.24 um.
 
 .. table:: Table 2. Pin sides
 

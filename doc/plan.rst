@@ -328,7 +328,8 @@ covers the longer loop.
 The outline is 1.6 wide to 1 tall. Utilization is the standard-cell area of
 the synthesized netlist plus the macro area, over the core area, and starts
 at 46%. Table 9 derives the planned core from the planned cell count. The
-die outline is fixed at RTL freeze from the frozen netlist.
+die outline was fixed at RTL freeze from the frozen netlist at 3,339.6 um by
+2,086.24 um (46.03% at the floorplan).
 
 .. table:: Table 9. Planned core
 
@@ -376,7 +377,7 @@ flow table's read-modify-write turns the corner of u_flow_state, about 0.7 to
 
 Both 64-bit streams are on the south edge, the request stream in the west
 half and the MAP stream in the east half, in the node top's pin order, which
-is recorded at RTL freeze. core_clk and core_rst_n are at the south centre.
+the Appleby-MAPS Interface Specification gives in section 2.1. core_clk and core_rst_n are at the south centre.
 The timestamp bus, ts_clk and ts_rst_n are on the west edge, and the test
 ports on the east edge. Signals are routed on met1 to met4.
 

@@ -3,8 +3,8 @@
 # ---------------------------------------------------------------------------
 
 CHECKS_DIR      := build/checks
-CHECK_RESULTS   ?= build/flow/results/sky130hd/appleby_maps/base
-CHECK_REPORTS   ?= build/flow/reports/sky130hd/appleby_maps/base
+CHECK_RESULTS   ?= build/flow/results/sky130hd/appleby_maps/$(or $(FLOW_VARIANT),base)
+CHECK_REPORTS   ?= build/flow/reports/sky130hd/appleby_maps/$(or $(FLOW_VARIANT),base)
 CHECK_KIT       ?= build/kit
 CHECK_PYTHON    ?= $(or $(PYTHON_EXE),python3)
 CHECK_FLOW_HOME ?= $(or $(FLOW_HOME),/opt/orfs/flow)

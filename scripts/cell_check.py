@@ -73,12 +73,36 @@ def gds_instances(path, top):
         if len(tops) != 1:
             raise SystemExit(f"cell_check: {path} has {len(tops)} top cells; name one with --top")
         cell = tops[0]
+    interconnect = {}
     for instance in cell.each_inst():
         child = layout.cell(instance.cell_index)
+        if child.cell_index() not in interconnect:
+            interconnect[child.cell_index()] = is_interconnect(layout, child)
+        if interconnect[child.cell_index()]:
+            SKIPPED_VIAS[0] += 1
+            continue
         count = instance.size() if instance.is_regular_array() else 1
         origin = instance.dcplx_trans.disp
         for _ in range(count):
             yield child.name, f"{cell.name}/{child.name} at ({origin.x:.3f}, {origin.y:.3f})"
+
+
+# The DEF reader writes each via of the routing as a cell of its own, named
+# VIA_*. Such a cell is not counted if it has no subcell and no shape below
+# li1 (diffusion, poly, wells, implants); any other cell is.
+INTERCONNECT_LAYERS = {67, 68, 69, 70, 71, 72}
+SKIPPED_VIAS = [0]
+
+
+def is_interconnect(layout, cell):
+    if not cell.name.startswith("VIA_") or cell.child_cells() > 0:
+        return False
+    for layer_index in layout.layer_indexes():
+        if cell.shapes(layer_index).is_empty():
+            continue
+        if layout.get_info(layer_index).layer not in INTERCONNECT_LAYERS:
+            return False
+    return True
 
 
 # ---------------------------------------------------------------------------
@@ -115,7 +139,8 @@ def main():
             print(f"OFF-LIST {cell:45s} {instance}")
     total = sum(len(names) for names in off_list.values())
     print(f"cell_check: {args.design} ({kind}): {len(instances)} instances, "
-          f"{len(approved)} approved cells, {total} off the list")
+          f"{len(approved)} approved cells, {total} off the list"
+          + (f", {SKIPPED_VIAS[0]} via cells not counted" if kind == "layout" else ""))
     return 1 if total else 0
 
 
