@@ -17,3 +17,8 @@ ff_n40C_1v95, and area is standard-cell area without taps and fill.
    "r02", "detailed placement", "+1.501", "0", "+0.166", "not run", "not routed", "304,615 (synthesis)", "r02-placement-depth2.rst"
    "r03", "clock tree (stock builder)", "not recorded", "not recorded", "not recorded", "not run", "not routed", "not recorded", "r03-r06-clock-tree-and-global-route.rst"
    "r06", "global route (failed, GRT-0116)", "+0.644 (after tree)", "0", "+0.041", "354", "not routed", "434,976 (after tree)", "r03-r06-clock-tree-and-global-route.rst"
+   "r07", "global route", "+1.303 (estimate)", "0", "-0.103 (estimate)", "0", "not routed", "456,169 (after route repair)", "r07-r11-routing-and-signoff.rst"
+   "r08", "GDS, full sign-off", "+2.51 (core_clk); -0.311 (reset bound)", "-0.31", "-0.501", "0", "0", "469,800", "r07-r11-routing-and-signoff.rst"
+   "r09", "detailed route (stopped)", "+0.484 (estimate)", "0", "+0.013 (estimate)", "0", "not finished", "472,517 (global route)", "r07-r11-routing-and-signoff.rst"
+   "r10", "GDS, full sign-off", "+0.306", "0", "-0.235", "0", "0", "500,620", "r07-r11-routing-and-signoff.rst"
+   "r11", "ECO detailed route (stopped)", "+0.31 (before repair)", "0", "-0.23 (before repair)", "n/a", "3 shorts (router)", "not written", "r07-r11-routing-and-signoff.rst"

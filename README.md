@@ -13,47 +13,71 @@ MAP message per channel on a 64-bit stream to the downstream framer. The
 block is one flat level, `appleby_maps`, on sky130_fd_sc_hd with a
 yield-approved cell subset and ten 512x32 SRAMs, at 80 MHz.
 
-![Placement coloured by unit](runs/r06/clock_tree_stage.png)
+![Routed layout, run r10](runs/r10/routed.png)
 
-Run r06 after the clock tree, coloured by unit (macros grey, slices blue,
-emitter red, ingress orange, flow table purple, pass sequencer green).
+Run r10 as routed: ten SRAMs in three bands, met1 to met4 signal routing and
+the met5 supply straps.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure and the run that gave it. The design is **not signed off**.
+measured figure and the run that gave it. The design is **not signed off**:
+the misses marked below fail the last full sign-off (run r10) and stand in
+signoff/pending with their figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk at ss_100C_1v60 | 12.5 ns, 375 ps setup uncertainty, 5%/10% derates | WNS +0.644 ns, TNS 0 after the clock tree (placement parasitics) | r06 |
-| Hold at ss and ff | 50 ps uncertainty | +0.121 ns (ss), +0.041 ns (ff) after the clock tree | r06 |
-| Shift mode at 20 MHz | setup and hold met | setup +5.747 ns, hold +0.188 ns (ss) after the clock tree | r06 |
+| core_clk at ss_100C_1v60 | 12.5 ns, 375 ps setup uncertainty, 5%/10% derates | setup WNS +0.306 ns (func), +5.115 ns (shift), extracted | r10 |
+| Hold at ss and ff | 50 ps uncertainty, no miss | **missed**: -0.235 ns (ss), -0.187 ns (tt), -0.106 ns (ff) on 20 to 53 endpoints | r10 |
+| Shift mode at 20 MHz | setup and hold met | setup +5.115 ns; hold misses as in func | r10 |
 | MAP set within 2,600 cycles of the trigger | 2,600 | 877 (heaviest reachable set) | bench test=workload |
-| Cells | about 36,000 (ceiling 72,000) | 35,469 at synthesis, 43,246 after the clock tree | r02, r06 |
-| Outline | 1.6:1 at 46% starting utilization | 3,339.6 x 2,086.2 um, 46.03% | r02 |
-| Full scan | 8 chains, balanced to one flop | 8 chains of 1,035 to 1,036; check-scan shifts every chain clean on the first depth-2 tree database | r02 |
-| Cells off the approved subset | 0 | 0 in the netlist after the clock tree | r05 |
-| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% lines, 99.26% branches, 30/30 and 20/20 | signoff run cm2 |
-| Routing | met1 to met4, no overflow | global route ends with 354 overflow at the SRAM pin edges | r06 |
-| Static IR drop | 3% per rail | not measured | |
-| DRC, LVS, antennas | clean | not routed | |
+| Cells | about 36,000 (ceiling 72,000) | 35,491 at synthesis; 53,393 placed (diodes, tree, repair) | r10 |
+| Outline | 1.6:1 at 46% starting utilization | 3,339.6 x 2,086.24 um, 46.03% at floorplan, 49.8% routed | r10 |
+| Full scan | 8 chains, balanced to one flop | 8 chains of 1,035 to 1,036; scan shift simulation passes on the routed netlist | r10 |
+| Cells off the approved subset | 0 | 0 in the routed netlist and in the GDS | r10 |
+| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% lines, 99.26% branches, 30/30 and 20/20 | r10 |
+| Routing | met1 to met4, no violation | 0 overflow, 0 router and DRC violations, LVS clean | r10 |
+| Antennas | no violation | check_antennas clean | r10 |
+| Static IR drop | 3% per rail | 0.37% (6.7 mV), fed at the met5 strap ends only | r10 |
+| Slew and capacitance | Liberty and 0.75 ns (SDC) | **missed**: 705 pins over at ss (606 antenna diodes), 2 over capacitance | r10 |
+| Port registers near the mean clock arrival | within 0.5 ns | **missed**: 21 of 152 up to 0.81 ns away | r10 |
+| Clock insertion and skew (plan: about 2 ns, 0.3 ns) | own check | 9.59 to 12.04 ns at ss, spread 2.45 ns (flow extraction) | r10 |
+| SRAM input slew (review finding R-B2) | 0.04 ns in the typical view | 0.080 ns worst at ss, 0.039 ns at ff; pins listed under [[timing.macro_pin]] | r10 |
+| Power (tt, workload) | reported | 122.6 mW, 94.4 of it the SRAMs' own figure (estimate) | r10 |
+
+Figures come from `signoff run` on r10 (build/signoff/r10) and from the
+project's own checks on the same database. Every figure that rests on the
+SRAMs' typical-only view is an estimate.
 
 ## Status
 
-Closed: the specification, the reference model, the full RTL, the testbench
-(ten runs, all passing), coverage and mutants, the restricted view and the
-cell check, constraints for both modes, the flow through placement with
-`signoff run --early` passing, and the project's own checks (scan shift,
-four-state simulation, SRAM pin slew, clocks), each seen failing on a bad
-input. Open: the clock tree meets timing but neither its insertion nor its
-skew target, global routing still overflows at the SRAM pin edges, so there
-is no routed database, GDS, full sign-off run or hand-off view yet. RTL
-freeze has not been declared. The figures above come from the commit that
-adds run records r03 to r06.
+RTL freeze is declared at commit fa6b1dd ("Keep two small register arrays
+packed so that synthesis keeps their names"). From here on an RTL change
+needs a reason from a report, a review or a failing test, written in its
+commit message. The node top's pin order of both streams is fixed with it
+(Appleby-MAPS Interface Specification, section 2.1, and flow/pin_order.tcl),
+and so is the die outline.
 
-`make signoff` rebuilds every stage to GDS and then runs the sign-off
-command and the project's own checks; it has not completed, because the flow
-stops at global routing.
+The full flow reaches a routed GDS with no router, DRC, LVS or antenna
+violation, and the whole sign-off has run on it in both modes at all three
+corners (r10: 27 checks pass, 3 are not applicable, and slack, clocks and
+electrical fail). Open, each with its
+figure in signoff/pending: hold after extraction, slew and capacitance
+(mostly antenna diodes on long nets), one scan output without a port
+buffer, and the spread of the port registers' clock arrival. The ECO stage
+(`make eco`) repairs hold, slew and capacitance on the sign-off extraction,
+but its detailed route did not converge in trial r11 (3 shorts after an
+hour), so no ECO result has been signed off. runs/signoff.csv holds r10's
+figures.
+
+`make signoff` rebuilds every stage to GDS, runs the sign-off command and
+then the own checks (cell check on netlist and GDS, scan shift, four-state
+simulation, SRAM pin slew, clock tree and their selftests), and fails at the
+end if any of them failed. It has not been timed in one piece. Its parts, on
+six to eight pinned threads: synthesis and floorplan about 1 minute,
+placement 9, clock tree 1.5, global route 6, detailed route 24, finish 2.5
+(run r10); the sign-off command 24 minutes, most of it the DRC deck on two
+threads; the own checks about 8 minutes.
 
 ## Layout of the repository
 
@@ -84,11 +108,16 @@ The test command, which CI runs:
 
     make ci
 
-It runs `signoff` on the lock, design, bench and mutants, the bench and
-model outside sign-off, the flow through placement, the check selftests and
-`signoff run --early` on the placed database. Other targets: `make kit`
-(restricted view), `make synth floorplan place cts route finish` (flow
-stages), `make bench`, `make model-check`, `make check-place`,
-`make check-floorplan`, `make check-cells`, `make selftest`, the own checks
+It runs `signoff` on the lock, design, bench, coverage and mutants, the
+bench and model outside sign-off, the flow through placement, the check
+selftests and `signoff run --early` on the placed database. Other targets:
+`make kit` (restricted view), `make synth floorplan place cts grt route
+finish` (flow stages; `do-` targets redo one stage from the saved database
+before it), `make eco` (repair on the routed block, into another results
+folder), `make views` (hand-off views into build/views/), `make bench`,
+`make model-check`, `make check-place`, `make check-floorplan`,
+`make check-cells`, `make selftest`, the own checks
 `make check-scan check-xprop check-sram-slew check-clocks checks-selftest`,
-`make picture`, and `make signoff` for the whole sign-off (hours, outside CI).
+`make stage-report STAGE=...`, `make picture`, and `make signoff` for the
+whole sign-off (outside CI). FLOW_VARIANT names another results folder for a
+trial run.
