@@ -9,6 +9,8 @@ Runs
 Each run that decided something has a record beside this table. Slack is at
 ss_100C_1v60 in the func mode, hold is the worse of ss_100C_1v60 and
 ff_n40C_1v95, and area is standard-cell area without taps and fill.
+runs/signoff.csv holds the main figures of run r10, written by
+`signoff run --record`, against which each later sign-off is compared.
 
 .. csv-table:: Table 1. Runs
    :header: "Run", "Stage reached", "WNS (ns)", "TNS (ns)", "Hold (ns)", "Overflow", "DRC", "Area (um2)", "Record"

@@ -22,8 +22,8 @@ the met5 supply straps.
 
 The table gives each target of the specification against the latest
 measured figure and the run that gave it. The design is **not signed off**:
-the misses marked below fail the last full sign-off (run r10) and stand in
-signoff/pending with their figures.
+the last full sign-off (run r10, build/signoff/r10rec) ends SIGNOFF OPEN,
+because the misses marked below stand in signoff/pending with their figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
