@@ -100,30 +100,6 @@ ci:
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # ---------------------------------------------------------------------------
-# Hand-off views
-# ---------------------------------------------------------------------------
-# GDS, routed netlist, parasitics and constraints of the routed block, with
-# an abstract and a timing model for each corner, each in its own session.
-VIEWS_DIR     := $(BUILD)/views
-VIEW_CORNERS  := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-
-.PHONY: views
-views: $(KIT_STAMP)
-	mkdir -p $(VIEWS_DIR)
-	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/appleby_maps.gds
-	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/appleby_maps.v
-	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/appleby_maps.spef
-	cp constraints/appleby_maps_func.sdc constraints/appleby_maps_shift.sdc $(VIEWS_DIR)/
-	for corner in $(VIEW_CORNERS); do \
-	  KIT_DIR=$(CURDIR)/$(KIT_DIR) VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR) VIEWS_CORNER=$$corner \
-	  VIEWS_ODB=$(CURDIR)/$(RESULTS)/6_final.odb VIEWS_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef \
-	  VIEWS_SDC=$(CURDIR)/constraints/appleby_maps_func.sdc \
-	  $(PIN) openroad -no_init -exit -threads 1 flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 || exit 1; \
-	  test -s $(VIEWS_DIR)/appleby_maps_$$corner.lib || exit 1; \
-	done
-	test -s $(VIEWS_DIR)/appleby_maps.lef
-
-# ---------------------------------------------------------------------------
 # Restricted view
 # ---------------------------------------------------------------------------
 KIT_STAMP  := $(KIT_DIR)/.built
@@ -180,31 +156,6 @@ do-drt: $(FLOW_INPUTS)
 
 do-gds: $(FLOW_INPUTS)
 	$(FLOW_MAKE) gds
-
-# ECO on the routed block: slew, capacitance and hold repair on the
-# sign-off extraction of ECO_FROM, written as the fill stage of the results
-# folder ECO_VARIANT, whose report and GDS the flow then makes.
-ECO_FROM        ?= base
-ECO_VARIANT     ?= eco
-ECO_PARASITICS  ?= $(SIGNOFF_DIR)/appleby_maps/parasitics
-ECO_HOLD_MARGIN ?= 0.10
-ECO_RESULTS      = $(FLOW_DIR)/results/sky130hd/appleby_maps/$(ECO_VARIANT)
-ECO_REPORTS      = $(FLOW_DIR)/reports/sky130hd/appleby_maps/$(ECO_VARIANT)
-
-.PHONY: eco
-eco: $(KIT_STAMP)
-	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(FLOW_DIR)/logs/sky130hd/appleby_maps/$(ECO_VARIANT)
-	test -f $(ECO_PARASITICS)/ss_100C_1v60.spef && test -f $(ECO_PARASITICS)/ff_n40C_1v95.spef
-	cp $(FLOW_DIR)/results/sky130hd/appleby_maps/$(ECO_FROM)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(FLOW_DIR)/results/sky130hd/appleby_maps/$(ECO_FROM)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	KIT_DIR=$(CURDIR)/$(KIT_DIR) FLOW_HOME=$(FLOW_HOME) PROJECT_SDC=$(CURDIR)/constraints/appleby_maps_flow.sdc \
-	  ECO_ODB=$(CURDIR)/$(FLOW_DIR)/results/sky130hd/appleby_maps/$(ECO_FROM)/6_final.odb \
-	  ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) ECO_RESULTS=$(CURDIR)/$(ECO_RESULTS) \
-	  ECO_REPORTS=$(CURDIR)/$(ECO_REPORTS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
-	  $(PIN) openroad -no_init -exit -threads $(NUM_CORES) flow/eco.tcl 2>&1 | tee $(ECO_REPORTS)/eco.log
-	test -f $(ECO_RESULTS)/6_1_fill.odb
-	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # Slack, clock arrival, cells and SRAM pin slew of one stage, in every mode
 # at both corners, one session each. STAGE is the database's stem (4_cts,
@@ -305,3 +256,9 @@ unit-cells:
 # constraints, the floorplan and the scan targets.
 ci-place: place check-place check-floorplan
 	$(MAKE) --no-print-directory check-cells NETLIST=$(RESULTS)/3_place.v
+
+# ---------------------------------------------------------------------------
+# ECO stage and hand-off views
+# ---------------------------------------------------------------------------
+include mk/eco.mk
+include mk/views.mk
