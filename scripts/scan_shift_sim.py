@@ -7,10 +7,14 @@ import os
 import re
 import subprocess
 import sys
+import time
+
+from four_state_sim import sram_copy
 
 CHAINS = 8
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__s(e)?df\w+$")
 ANY_FLOP = re.compile(r"^sky130_fd_sc_hd__(s)?(e)?df\w+$")
+ANTENNA = re.compile(r"^sky130_fd_sc_hd__diode_\d+$")
 REPEATER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|dlygate\w*|clkdlybuf\w*|dlymetal\w*|bufbuf)_\d+$")
 INVERTER = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 STATEMENT = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", re.S)
@@ -28,13 +32,19 @@ def plain(name):
     return name.strip().lstrip("\\").replace("\\", "")
 
 
+class ChainError(Exception):
+    pass
+
+
 # ===========================================================================
 # Netlist
 # ===========================================================================
 class Netlist:
     def __init__(self, path):
+        self.path = path
         self.instances = {}
         self.masters = {}
+        self.written = {}
         self.loads = {}
         self.text = open(path).read()
         modules = re.findall(r"^\s*module\s+([A-Za-z_]\w*)", self.text, re.M)
@@ -65,6 +75,7 @@ class Netlist:
                 pins[pin] = plain(net)
         self.instances[name] = pins
         self.masters[name] = master
+        self.written[name] = match.group(2) + (" " if match.group(2).startswith("\\") else "")
         for pin, net in pins.items():
             self.loads.setdefault(net, []).append((name, pin))
 
@@ -94,7 +105,7 @@ class Netlist:
         return targets
 
     def trace(self, chain):
-        """Flops from scan_in[chain] to scan_out[chain], and the path's parity."""
+        """Flops from scan_in[chain] to scan_out[chain], each with the parity at its SCD, and the end's parity."""
         net = f"scan_in[{chain}]"
         flops = []
         parity = 0
@@ -102,22 +113,23 @@ class Netlist:
         while True:
             targets = self.scan_targets(net)
             if len(targets) != 1:
-                where = flops[-1] if flops else net
+                where = flops[-1][0] if flops else net
                 found = ", ".join(f"{kind} {name}" for kind, name, _ in targets) or "nothing"
-                fail(f"chain {chain}: after {where} the scan path reaches {found}, not one SCD pin or scan_out")
+                raise ChainError(f"chain {chain}: after {where} the scan path reaches {found}, "
+                                 f"not one SCD pin or scan_out")
             kind, name, step = targets[0]
             parity ^= step
             if kind == "port":
                 if name != f"scan_out[{chain}]":
-                    fail(f"chain {chain} ends at {name}")
+                    raise ChainError(f"chain {chain} ends at {name}")
                 return flops, parity
             if name in visited:
-                fail(f"chain {chain} loops back to {name}")
+                raise ChainError(f"chain {chain} loops back to {name}")
             visited.add(name)
-            flops.append(name)
+            flops.append((name, parity))
             net = self.instances[name].get("Q")
             if not net:
-                fail(f"chain {chain}: {name} has no Q net")
+                raise ChainError(f"chain {chain}: {name} has no Q net")
 
 
 def read_chain_report(path):
@@ -133,6 +145,45 @@ def read_chain_report(path):
         elif line.strip():
             fail(f"{path}: unparsed line {line.strip()}")
     return chains
+
+
+def database_netlist(args):
+    """The database's own netlist, written by OpenROAD without physical-only cells."""
+    path = os.path.join(args.work, "database_netlist.v")
+    tcl = os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_shift_sim.tcl")
+    environment = dict(os.environ, SCAN_SIM_ODB=os.path.abspath(args.odb), SCAN_SIM_NETLIST=os.path.abspath(path))
+    if os.path.exists(path):
+        os.remove(path)
+    result = subprocess.run(["openroad", "-no_init", "-exit", "-threads", str(args.threads), tcl],
+                            env=environment, capture_output=True, text=True)
+    if result.returncode != 0 or not os.path.exists(path):
+        print(result.stdout[-2000:], result.stderr[-2000:])
+        fail(f"no netlist written from {args.odb}")
+    print([line for line in result.stdout.splitlines() if line.startswith("scan_shift_sim")][-1])
+    return path
+
+
+def compare_with_database(netlist, database):
+    """Differences between the netlist under test and the database's netlist.
+
+    The flow leaves the antenna diodes out of its netlist, so a diode that
+    only the database holds is no difference.
+    """
+    differences = []
+    for name, master in database.masters.items():
+        if name not in netlist.masters:
+            if not ANTENNA.match(master):
+                differences.append(f"{name} ({master}) is in the database only")
+        elif netlist.masters[name] != master:
+            differences.append(f"{name} is {netlist.masters[name]} in the netlist, {master} in the database")
+        elif netlist.instances[name] != database.instances[name]:
+            differences.append(f"{name} is connected differently in the netlist and the database")
+    for name, master in netlist.masters.items():
+        if name not in database.masters:
+            differences.append(f"{name} ({master}) is in the netlist only")
+    diodes = sum(1 for name, master in database.masters.items()
+                 if ANTENNA.match(master) and name not in netlist.masters)
+    return differences, diodes
 
 
 # ===========================================================================
@@ -152,14 +203,17 @@ def connection_span(text, inst, pin):
 
 def make_bad(kind, good, bad, chain):
     netlist = Netlist(good)
-    flops, _ = netlist.trace(chain)
+    try:
+        flops = [name for name, _ in netlist.trace(chain)[0]]
+    except ChainError as error:
+        fail(f"{good}: {error}")
     text = netlist.text
     if kind == "swap":
         # SCD of two flops of one chain exchanged: the chain skips a stretch,
         # and that stretch becomes a loop that no scan_in reaches.
         first, second = flops[len(flops) // 3], flops[2 * len(flops) // 3]
-        spans = [connection_span(text, escaped(netlist, first), "SCD"),
-                 connection_span(text, escaped(netlist, second), "SCD")]
+        spans = [connection_span(text, netlist.written[first], "SCD"),
+                 connection_span(text, netlist.written[second], "SCD")]
         nets = [text[a:b] for a, b in spans]
         (a1, b1), (a2, b2) = sorted(spans)
         order = nets if spans[0][0] < spans[1][0] else nets[::-1]
@@ -169,7 +223,7 @@ def make_bad(kind, good, bad, chain):
         # One flop's scan enable tied low: the stitching is intact, but the
         # flop takes its functional input while the chain shifts.
         victim = flops[len(flops) // 2]
-        start, end = connection_span(text, escaped(netlist, victim), "SCE")
+        start, end = connection_span(text, netlist.written[victim], "SCE")
         text = text[:start] + "1'b0 " + text[end:]
         print(f"scan_shift_sim: {bad}: SCE of {victim} tied low")
     else:
@@ -178,162 +232,194 @@ def make_bad(kind, good, bad, chain):
         handle.write(text)
 
 
-def escaped(netlist, name):
-    """The instance name as it stands in the netlist text."""
-    for form in ("\\" + name + " ", name):
-        if " " + form + " (" in netlist.text:
-            return form
-    fail(f"{name} not found in the netlist text")
-
-
 # ===========================================================================
 # Simulation
 # ===========================================================================
-CLOCK_GATE = """
-module sky130_fd_sc_hd__sdlclkp_{drive}(CLK, GATE, SCE, GCLK);
-  input CLK;
-  input GATE;
-  input SCE;
-  output GCLK;
-  reg enable_q;
-  always_latch
-    if (!CLK) enable_q = GATE | SCE;
-  assign GCLK = CLK & enable_q;
-endmodule
-"""
+def write_flop_checks(path, netlist, chains):
+    """A task that compares every chain flop's Q with the bit it must hold.
+
+    Flops are reached by their hierarchical names, so a flop that the
+    stitching report names but the netlist lacks is left out here and
+    reported by the stitching check.
+    """
+    lines = ["// Generated by scan_shift_sim.py from the netlist under test and its chains",
+             "task automatic check_flops(input integer cycle);",
+             "  begin"]
+    for chain, flops in enumerate(chains):
+        for position, (name, parity) in enumerate(flops):
+            if name in netlist.written:
+                lines.append(f"    check_flop({chain}, {position}, {parity}, cycle, dut.{netlist.written[name]}.Q, "
+                             f"\"{name}\");")
+    checked = len(lines) - 3
+    lines += ["  end", "endtask", ""]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+    return checked
 
 
-def simulate(args, netlist_path, lengths, parities):
+def simulate(args, netlist_path, netlist, chains, parities):
     pdk = os.environ.get("PDK_ROOT", "/opt/pdk")
-    liberty = f"{pdk}/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib"
-    sram = f"{pdk}/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"
+    kit = f"{pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog"
     os.makedirs(args.work, exist_ok=True)
+    sram = os.path.join(args.work, "sky130_sram_2kbyte_1rw1r_32x512_8.v")
+    sram_copy(f"{pdk}/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v", sram)
+    checked = write_flop_checks(os.path.join(args.work, "scan_flop_checks.svh"), netlist, chains)
 
-    # Cell models from Liberty
-    # Yosys writes every cell's function but leaves out the clock gates, whose
-    # Liberty has no function, so those are added here.
-    models = os.path.join(args.work, "cell_models.v")
-    result = subprocess.run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func -ignore_miss_dir {liberty}; "
-                             f"write_verilog -noattr {models}"],
-                            capture_output=True, text=True)
-    if result.returncode != 0 or not os.path.exists(models):
-        print(result.stdout[-2000:], result.stderr[-2000:])
-        fail(f"no cell models from {liberty}")
-    with open(models, "a") as handle:
-        if "module sky130_fd_sc_hd__sdlclkp_" in open(models).read():
-            fail("Yosys now models the clock gates itself, so the models here would clash")
-        for drive in (1, 2, 4):
-            handle.write(CLOCK_GATE.format(drive=drive))
-
-    # SRAM model without its message on every access
-    quiet_sram = os.path.join(args.work, "sky130_sram_2kbyte_1rw1r_32x512_8.v")
-    with open(sram) as source, open(quiet_sram, "w") as target:
-        target.write(source.read().replace("parameter VERBOSE = 1", "parameter VERBOSE = 0"))
-
+    # Compile on the kit's functional models
+    # UNIT_DELAY is set to #1, which gives every flop 1 ns from clock to Q
+    # while all other cells switch in zero time. With it empty, a flop whose
+    # clock passes more tree buffers samples its neighbour's new Q in the
+    # same time step, and every chain appears shorter than it is.
     bench = os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_shift_sim.sv")
-    objects = os.path.join(args.work, "obj")
-    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-O1", "-j", str(args.threads),
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD",
-               "--x-initial", "unique", "--x-assign", "unique",
-               "--top-module", "scan_shift_sim_tb", "--Mdir", objects, "-o", "scan_shift_sim",
-               models, quiet_sram, netlist_path, bench]
-    log = os.path.join(args.work, "build.log")
+    program = os.path.join(args.work, "scan_shift_sim.vvp")
+    command = ["iverilog", "-g2012", "-DFUNCTIONAL", f"-DUNIT_DELAY={args.unit_delay}", "-s", "scan_shift_sim_tb",
+               "-I", args.work, "-o", program, f"{kit}/primitives.v", f"{kit}/sky130_fd_sc_hd.v", sram,
+               netlist_path, bench]
+    start = time.time()
+    result = subprocess.run(command, capture_output=True, text=True)
+    log = os.path.join(args.work, "compile.log")
     with open(log, "w") as handle:
-        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)
-    if result.returncode != 0:
-        print(open(log).read()[-3000:])
-        fail(f"Verilator build failed, see {log}")
+        handle.write(" ".join(command) + "\n" + result.stdout + result.stderr)
+    if result.returncode != 0 or not os.path.exists(program):
+        print((result.stdout + result.stderr)[-3000:])
+        fail(f"Icarus did not compile the netlist, see {log}")
+    compiled = time.time() - start
 
-    plusargs = [f"+length{k}={lengths[k]}" for k in range(CHAINS)]
+    # Shift
+    plusargs = [f"+length{k}={len(chains[k])}" for k in range(CHAINS)]
     plusargs += [f"+invert{k}={parities[k]}" for k in range(CHAINS)]
-    plusargs += [f"+seed={args.seed}", "+verilator+rand+reset+2", f"+verilator+seed+{args.seed}"]
-    result = subprocess.run([os.path.join(objects, "scan_shift_sim")] + plusargs,
-                            capture_output=True, text=True, timeout=600)
+    plusargs += [f"+seed={args.seed}"]
+    run_log = os.path.join(args.work, "run.log")
+    try:
+        result = subprocess.run(["vvp", "-n", program] + plusargs, capture_output=True, text=True,
+                                timeout=args.timeout)
+    except subprocess.TimeoutExpired:
+        fail(f"the shift ran past {args.timeout} s")
     output = result.stdout + result.stderr
-    with open(os.path.join(args.work, "run.log"), "w") as handle:
+    with open(run_log, "w") as handle:
         handle.write(output)
+    print(f"scan_shift_sim: Icarus compile {compiled:.0f} s, shift {time.time() - start - compiled:.0f} s, "
+          f"{checked} flops checked by name, log {run_log}")
     return result.returncode, output
 
 
 def run(args):
+    failures = []
+
+    def miss(message):
+        print(f"scan_shift_sim: FAIL {message}")
+        failures.append(message)
+
+    os.makedirs(args.work, exist_ok=True)
+    if not args.netlist and not args.odb:
+        fail("neither a netlist nor a database given")
+    database = None
     if args.odb:
-        os.makedirs(args.work, exist_ok=True)
-        netlist_path = os.path.join(args.work, "scan_netlist.v")
-        tcl = os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_shift_sim.tcl")
-        environment = dict(os.environ, SCAN_SIM_ODB=os.path.abspath(args.odb),
-                           SCAN_SIM_NETLIST=os.path.abspath(netlist_path))
-        result = subprocess.run(["openroad", "-no_init", "-exit", "-threads", str(args.threads), tcl],
-                                env=environment, capture_output=True, text=True)
-        if result.returncode != 0 or not os.path.exists(netlist_path):
-            print(result.stdout[-2000:], result.stderr[-2000:])
-            fail(f"no netlist written from {args.odb}")
-        print([line for line in result.stdout.splitlines() if line.startswith("scan_shift_sim")][-1])
-    else:
-        netlist_path = args.netlist
+        if not os.path.exists(args.odb):
+            fail(f"no database {args.odb}")
+        database = database_netlist(args)
+    netlist_path = args.netlist or database
     if not os.path.exists(netlist_path):
         fail(f"no netlist {netlist_path}")
+    netlist = Netlist(netlist_path)
+
+    # Netlist against its database
+    if args.netlist and database:
+        differences, diodes = compare_with_database(netlist, Netlist(database))
+        for line in differences[:10]:
+            print(f"scan_shift_sim: {line}")
+        if differences:
+            miss(f"{len(differences)} instances of {netlist_path} differ from {args.odb}")
+        else:
+            print(f"scan_shift_sim: {netlist_path} matches {args.odb} cell for cell, "
+                  f"apart from {diodes} antenna diodes that the flow leaves out of its netlist")
 
     # Stitching
-    netlist = Netlist(netlist_path)
-    lengths, parities, on_chain = [], [], {}
+    traced, lengths, parities, on_chain = [], [], [], {}
     for chain in range(CHAINS):
-        flops, parity = netlist.trace(chain)
-        lengths.append(len(flops))
+        try:
+            flops, parity = netlist.trace(chain)
+        except ChainError as error:
+            miss(str(error))
+            flops, parity = None, 0
+        traced.append(flops)
         parities.append(parity)
-        for flop in flops:
+        lengths.append(str(len(flops)) if flops is not None else "broken")
+        for flop, _ in flops or []:
             if flop in on_chain:
-                fail(f"{flop} is on chains {on_chain[flop]} and {chain}")
+                miss(f"{flop} is on chains {on_chain[flop]} and {chain}")
             on_chain[flop] = chain
     scan_flops = [name for name, master in netlist.masters.items() if SCAN_FLOP.match(master)]
     plain_flops = [name for name, master in netlist.masters.items()
                    if ANY_FLOP.match(master) and not SCAN_FLOP.match(master)]
     off_chain = [name for name in scan_flops if name not in on_chain]
     print(f"scan_shift_sim: {netlist_path}: {len(scan_flops)} scan flops, {len(plain_flops)} other flops, "
-          f"chain lengths {' '.join(map(str, lengths))}")
+          f"{len(on_chain)} on chains, chain lengths {' '.join(lengths)}")
     if off_chain:
-        fail(f"{len(off_chain)} scan flops on no chain, first {off_chain[0]}")
+        miss(f"{len(off_chain)} scan flops on no chain, first {off_chain[0]}")
     if plain_flops:
-        fail(f"{len(plain_flops)} flops without scan, first {plain_flops[0]}")
+        miss(f"{len(plain_flops)} flops without scan, first {plain_flops[0]}")
 
     # The flow's record of the stitching, when it has one
+    # The simulation then expects the recorded chains, so that a netlist
+    # whose stitching differs from the record also fails in the shift.
+    expected = traced
     if args.chains:
         if not os.path.exists(args.chains):
             fail(f"no chain report {args.chains}")
         report = read_chain_report(args.chains)
+        expected = []
+        agrees = True
         for chain in range(CHAINS):
             if chain not in report:
                 fail(f"{args.chains} has no chain {chain}")
             length, names = report[chain]
-            flops, _ = netlist.trace(chain)
-            if length != len(names) or names != flops:
-                fail(f"chain {chain}: the netlist's {len(flops)} flops differ from the {length} in {args.chains}")
-        print(f"scan_shift_sim: stitching agrees with {args.chains}")
+            if length != len(names):
+                fail(f"{args.chains}: chain {chain} says length {length} but lists {len(names)} flops")
+            flops = [name for name, _ in traced[chain]] if traced[chain] is not None else None
+            if names == flops:
+                expected.append(traced[chain])
+            else:
+                agrees = False
+                miss(f"chain {chain}: the netlist's {len(flops) if flops else 'broken'} flops differ from the "
+                     f"{length} in {args.chains}")
+                expected.append([(name, 0) for name in names])
+        if agrees:
+            print(f"scan_shift_sim: stitching agrees with {args.chains}")
+    if any(flops is None for flops in expected):
+        fail("a chain could not be traced and no chain report gives it, so nothing was simulated")
 
-    code, output = simulate(args, netlist_path, lengths, parities)
+    # Shift simulation
+    code, output = simulate(args, netlist_path, netlist, expected, parities)
     lines = [line for line in output.splitlines() if line.startswith("SCAN")]
     for line in lines:
         print(line)
     summaries = [line for line in lines if line.startswith("SCAN chain ")]
-    if code != 0 or len(summaries) != CHAINS or not lines or lines[-1] not in ("SCAN PASS",) and \
-            not lines[-1].startswith("SCAN FAIL"):
+    if code != 0 or len(summaries) != CHAINS or not lines or \
+            not (lines[-1] == "SCAN PASS" or lines[-1].startswith("SCAN FAIL")):
         print(output[-2000:])
-        fail(f"simulation did not finish (exit {code}, {len(summaries)} chain results)")
+        fail(f"the simulation did not finish (exit {code}, {len(summaries)} chain results)")
     if lines[-1] != "SCAN PASS":
-        fail("scan shift mismatches")
-    print(f"scan_shift_sim: PASS, {CHAINS} chains, longest {max(lengths)}")
+        miss("scan shift mismatches")
+
+    longest = max(len(flops) for flops in expected)
+    if failures:
+        fail(f"{len(failures)} faults, see the FAIL lines above")
+    print(f"scan_shift_sim: PASS, {CHAINS} chains, longest {longest}, {len(on_chain)} flops shifted")
 
 
 def main():
     parser = argparse.ArgumentParser(description="scan shift simulation through every chain")
     commands = parser.add_subparsers(dest="command", required=True)
     check = commands.add_parser("run")
-    source = check.add_mutually_exclusive_group(required=True)
-    source.add_argument("--odb")
-    source.add_argument("--netlist")
+    check.add_argument("--netlist", help="the netlist under test")
+    check.add_argument("--odb", help="its database, or the source of the netlist when none is given")
     check.add_argument("--chains", help="the flow's scan_chains.txt, checked against the netlist")
     check.add_argument("--work", required=True)
     check.add_argument("--seed", type=int, default=1)
-    check.add_argument("--threads", type=int, default=3)
+    check.add_argument("--threads", type=int, default=2)
+    check.add_argument("--timeout", type=int, default=1800)
+    check.add_argument("--unit-delay", default="#1", help="the flops' clock to Q delay, the kit's UNIT_DELAY")
     bad = commands.add_parser("bad")
     bad.add_argument("kind", choices=["swap", "enable"])
     bad.add_argument("good")

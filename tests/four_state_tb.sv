@@ -64,17 +64,21 @@ module four_state_tb;
   end
 
   // ===========================================================================
-  // Unknown outputs
+  // Unknown outputs and registers
   // ===========================================================================
   // Checking starts once core_rst_n has been low at two rising edges, its
-  // minimum length, and runs to the end.
-  bit checking = 1'b0;
-  int unknowns = 0;
-  int samples  = 0;
-  int headers  = 0;
-  int acks     = 0;
-  int beats    = 0;
-  bit set_done = 1'b0;
+  // minimum length, and runs to the end. The reset registers are checked
+  // from the first rising edge after core_rst_n is released.
+  bit checking           = 1'b0;
+  bit checking_registers = 1'b0;
+  int unknowns           = 0;
+  int register_unknowns  = 0;
+  int register_samples   = 0;
+  int samples            = 0;
+  int headers            = 0;
+  int acks               = 0;
+  int beats              = 0;
+  bit set_done           = 1'b0;
 
   task automatic report_unknown(string name, logic [63:0] value);
     unknowns++;
@@ -83,7 +87,21 @@ module four_state_tb;
     end
   endtask
 
+  task automatic report_register(string name, logic [63:0] value);
+    register_unknowns++;
+    if (register_unknowns <= SHOWN) begin
+      $display("XPROP UNKNOWN REGISTER %s = %h at %0t ps", name, value, $realtime);
+    end
+  endtask
+
+  // The register list is written for each run by four_state_sim.py.
+  `include "four_state_registers.svh"
+
   always @(posedge core_clk) begin
+    if (checking_registers) begin
+      register_samples++;
+      check_registers();
+    end
     if (checking) begin
       samples++;
       if ($isunknown(req_ready)) report_unknown("req_ready", 64'(req_ready));
@@ -166,6 +184,7 @@ module four_state_tb;
     repeat (2) @(posedge ts_clk);
     @(negedge core_clk);
     core_rst_n = 1'b1;
+    checking_registers = 1'b1;
     $display("XPROP resets released at %0t ps", $realtime);
 
     // The flow table sweep ends before req_ready rises.
@@ -219,7 +238,9 @@ module four_state_tb;
   task automatic finish_run();
     $display("XPROP samples %0d, beats %0d, headers %0d, acknowledges %0d, unknown values %0d",
              samples, beats, headers, acks, unknowns);
-    if (unknowns == 0 && set_done && acks == 9) begin
+    $display("XPROP reset registers checked %0d, samples %0d, unknown values %0d", CHECKED_REGISTERS, register_samples,
+             register_unknowns);
+    if (unknowns == 0 && register_unknowns == 0 && set_done && acks == 9) begin
       $display("XPROP PASS");
     end else begin
       $display("XPROP FAIL");
