@@ -38,44 +38,72 @@ check-database:
 # ===========================================================================
 # Scan shift simulation
 # ===========================================================================
-# The chain report is the flow's own record of the stitching, compared with
-# the netlist when the flow has written one.
+# The netlist under test is the flow's netlist beside the database, checked
+# cell for cell against the database, or else the database's own netlist.
+# The chain report is the flow's record of the stitching, compared with the
+# netlist and expected in the shift when the flow has written one.
+SCAN_NETLIST    ?= $(wildcard $(basename $(DB)).v)
 SCAN_CHAINS     ?= $(wildcard $(CHECK_REPORTS)/scan_chains.txt)
+SCAN_GOOD       := $(or $(SCAN_NETLIST),$(CHECKS_DIR)/selftest/scan_good.v)
+SCAN_RUN        := $(CHECK_PIN) $(CHECK_PYTHON) scripts/scan_shift_sim.py run --threads $(CHECK_THREADS) \
+                   $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS))
 
 check-scan: check-database | $(CHECKS_DIR)
-	$(call check_logged,$(CHECKS_DIR)/scan.log,$(CHECK_PIN) $(CHECK_PYTHON) scripts/scan_shift_sim.py run \
-	  --odb $(DB) $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS)) --work $(CHECKS_DIR)/scan --threads $(CHECK_THREADS))
+	$(call check_logged,$(CHECKS_DIR)/scan.log,$(SCAN_RUN) --odb $(DB) \
+	  $(if $(SCAN_NETLIST),--netlist $(SCAN_NETLIST)) --work $(CHECKS_DIR)/scan)
 
+# A swapped pair of scan inputs and one flop's scan enable tied low must
+# both be rejected.
 check-scan-selftest: check-database | $(CHECKS_DIR)/selftest
-	SCAN_SIM_ODB=$(abspath $(DB)) SCAN_SIM_NETLIST=$(CURDIR)/$(CHECKS_DIR)/selftest/scan_good.v \
-	  $(CHECK_OPENROAD) scripts/scan_shift_sim.tcl
-	$(CHECK_PYTHON) scripts/scan_shift_sim.py bad swap $(CHECKS_DIR)/selftest/scan_good.v \
-	  $(CHECKS_DIR)/selftest/scan_swap.v --chain 2
-	! $(call check_logged,$(CHECKS_DIR)/selftest/scan_swap.log,$(CHECK_PIN) $(CHECK_PYTHON) scripts/scan_shift_sim.py \
-	  run --netlist $(CHECKS_DIR)/selftest/scan_swap.v --work $(CHECKS_DIR)/selftest/scan_swap --threads $(CHECK_THREADS))
+	$(if $(SCAN_NETLIST),,SCAN_SIM_ODB=$(abspath $(DB)) SCAN_SIM_NETLIST=$(CURDIR)/$(SCAN_GOOD) \
+	  $(CHECK_OPENROAD) scripts/scan_shift_sim.tcl)
+	$(CHECK_PYTHON) scripts/scan_shift_sim.py bad swap $(SCAN_GOOD) $(CHECKS_DIR)/selftest/scan_swap.v --chain 2
+	! $(call check_logged,$(CHECKS_DIR)/selftest/scan_swap.log,$(SCAN_RUN) \
+	  --netlist $(CHECKS_DIR)/selftest/scan_swap.v --work $(CHECKS_DIR)/selftest/scan_swap)
 	grep -q 'FAIL [0-9]* scan flops on no chain' $(CHECKS_DIR)/selftest/scan_swap.log
-	$(CHECK_PYTHON) scripts/scan_shift_sim.py bad enable $(CHECKS_DIR)/selftest/scan_good.v \
-	  $(CHECKS_DIR)/selftest/scan_enable.v --chain 5
-	! $(call check_logged,$(CHECKS_DIR)/selftest/scan_enable.log,$(CHECK_PIN) $(CHECK_PYTHON) scripts/scan_shift_sim.py \
-	  run --netlist $(CHECKS_DIR)/selftest/scan_enable.v --work $(CHECKS_DIR)/selftest/scan_enable --threads $(CHECK_THREADS))
+	$(if $(SCAN_CHAINS),grep -q '^SCAN chain 2 .* mismatches [1-9]' $(CHECKS_DIR)/selftest/scan_swap.log)
+	$(CHECK_PYTHON) scripts/scan_shift_sim.py bad enable $(SCAN_GOOD) $(CHECKS_DIR)/selftest/scan_enable.v --chain 5
+	! $(call check_logged,$(CHECKS_DIR)/selftest/scan_enable.log,$(SCAN_RUN) \
+	  --netlist $(CHECKS_DIR)/selftest/scan_enable.v --work $(CHECKS_DIR)/selftest/scan_enable)
 	grep -q '^SCAN chain 5 .* mismatches [1-9]' $(CHECKS_DIR)/selftest/scan_enable.log
 	test $$(grep -c '^SCAN chain .* mismatches 0 ' $(CHECKS_DIR)/selftest/scan_enable.log) -eq 7
+	grep -q '^SCAN FLOP chain 5 ' $(CHECKS_DIR)/selftest/scan_enable.log
 	@echo "check-scan-selftest: the swapped and the broken chain were both rejected"
 
 # ===========================================================================
 # Four-state simulation
 # ===========================================================================
-check-xprop: | $(CHECKS_DIR)
-	$(call check_logged,$(CHECKS_DIR)/xprop.log,$(CHECK_PIN) $(CHECK_PYTHON) scripts/four_state_sim.py \
-	  --work $(CHECKS_DIR)/xprop)
+XPROP_RUN       := $(CHECK_PIN) $(CHECK_PYTHON) scripts/four_state_sim.py
+XPROP_SELFTEST  := $(CHECKS_DIR)/selftest/xprop
 
+check-xprop: | $(CHECKS_DIR)
+	$(call check_logged,$(CHECKS_DIR)/xprop.log,$(XPROP_RUN) --work $(CHECKS_DIR)/xprop)
+
+# The emitter without its output reset must fail in the RTL run. The build
+# settle count and the slices' region step flag without their resets pass
+# the RTL run and must fail in the mux-level run, the first on its reset
+# register and the second on a control output.
 check-xprop-selftest: | $(CHECKS_DIR)/selftest
-	sed -f tests/cases/four_state_bad.sed rtl/maps_emitter.sv > $(CHECKS_DIR)/selftest/maps_emitter.sv
-	! cmp -s rtl/maps_emitter.sv $(CHECKS_DIR)/selftest/maps_emitter.sv
-	! $(call check_logged,$(CHECKS_DIR)/selftest/xprop.log,$(CHECK_PIN) $(CHECK_PYTHON) scripts/four_state_sim.py \
-	  --work $(CHECKS_DIR)/selftest/xprop --replace rtl/maps_emitter.sv=$(CHECKS_DIR)/selftest/maps_emitter.sv)
+	mkdir -p $(XPROP_SELFTEST)_output $(XPROP_SELFTEST)_settle $(XPROP_SELFTEST)_region_step
+	sed -f tests/cases/four_state_bad.sed rtl/maps_emitter.sv > $(XPROP_SELFTEST)_output/maps_emitter.sv
+	! cmp -s rtl/maps_emitter.sv $(XPROP_SELFTEST)_output/maps_emitter.sv
+	! $(call check_logged,$(CHECKS_DIR)/selftest/xprop.log,$(XPROP_RUN) --work $(XPROP_SELFTEST)_output \
+	  --replace rtl/maps_emitter.sv=$(XPROP_SELFTEST)_output/maps_emitter.sv)
 	grep -q '^XPROP UNKNOWN map_kind' $(CHECKS_DIR)/selftest/xprop.log
-	@echo "check-xprop-selftest: the emitter without its output reset was rejected"
+	grep -q '^four_state_sim: RTL run FAIL' $(CHECKS_DIR)/selftest/xprop.log
+	sed -f tests/cases/four_state_settle.sed rtl/maps_build_ctrl.sv > $(XPROP_SELFTEST)_settle/maps_build_ctrl.sv
+	! cmp -s rtl/maps_build_ctrl.sv $(XPROP_SELFTEST)_settle/maps_build_ctrl.sv
+	! $(call check_logged,$(XPROP_SELFTEST)_settle.log,$(XPROP_RUN) --work $(XPROP_SELFTEST)_settle \
+	  --replace rtl/maps_build_ctrl.sv=$(XPROP_SELFTEST)_settle/maps_build_ctrl.sv)
+	grep -q '^four_state_sim: RTL run PASS' $(XPROP_SELFTEST)_settle.log
+	grep -q '^XPROP UNKNOWN REGISTER u_build_ctrl.settle_q ' $(XPROP_SELFTEST)_settle.log
+	sed -f tests/cases/four_state_region_step.sed rtl/maps_slice.sv > $(XPROP_SELFTEST)_region_step/maps_slice.sv
+	! cmp -s rtl/maps_slice.sv $(XPROP_SELFTEST)_region_step/maps_slice.sv
+	! $(call check_logged,$(XPROP_SELFTEST)_region_step.log,$(XPROP_RUN) --work $(XPROP_SELFTEST)_region_step \
+	  --replace rtl/maps_slice.sv=$(XPROP_SELFTEST)_region_step/maps_slice.sv)
+	grep -q '^four_state_sim: RTL run PASS' $(XPROP_SELFTEST)_region_step.log
+	grep -Eq '^XPROP UNKNOWN (req_ready|map_valid|map_kind|map_last) ' $(XPROP_SELFTEST)_region_step.log
+	@echo "check-xprop-selftest: the three resets removed were each rejected, two of them past the RTL run"
 
 # ===========================================================================
 # SRAM input pin slew
@@ -98,6 +126,9 @@ check-sram-slew-selftest: check-database | $(CHECKS_DIR)/selftest
 # Clock tree
 # ===========================================================================
 CLOCK_MODES     := func shift
+# The sign-off's extraction of each corner, where a sign-off run left one;
+# otherwise the flow's own extraction.
+CLOCK_PARASITICS ?= build/signoff/appleby_maps/parasitics
 CLOCK_CORNERS   := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 check-clocks: check-database | $(CHECKS_DIR)
@@ -105,8 +136,10 @@ check-clocks: check-database | $(CHECKS_DIR)
 	status=0; \
 	for mode in $(CLOCK_MODES); do \
 	  for corner in $(CLOCK_CORNERS); do \
+	    spef=$(if $(SPEF),$(abspath $(SPEF))); \
+	    test -f $(CLOCK_PARASITICS)/$$corner.spef && spef=$(CURDIR)/$(CLOCK_PARASITICS)/$$corner.spef; \
 	    $(call check_logged,$(CHECKS_DIR)/clocks/$$mode.$$corner.log,$(CHECK_ENV) CLOCK_CHECK_ODB=$(abspath $(DB)) \
-	      CLOCK_CHECK_MODE=$$mode CLOCK_CHECK_CORNER=$$corner $(if $(SPEF),CLOCK_CHECK_SPEF=$(abspath $(SPEF))) \
+	      CLOCK_CHECK_MODE=$$mode CLOCK_CHECK_CORNER=$$corner $${spef:+CLOCK_CHECK_SPEF=$$spef} \
 	      CLOCK_CHECK_REPORT=$(CURDIR)/$(CHECKS_DIR)/clocks/$$mode.$$corner.slew.rpt \
 	      $(CHECK_OPENROAD) scripts/clock_checks.tcl) | grep '^clock_checks' || status=1; \
 	  done; \
@@ -125,9 +158,26 @@ check-clocks-selftest: check-database | $(CHECKS_DIR)/selftest
 	grep -q 'FAIL no clock tree' $(CHECKS_DIR)/selftest/clocks_no_tree.log
 	! $(call check_logged,$(CHECKS_DIR)/selftest/clocks_tight.log,$(CHECK_ENV) \
 	  CLOCK_CHECK_ODB=$(abspath $(DB)) CLOCK_CHECK_SDC=tests/cases/clock_checks_tight.sdc \
+	  $(if $(SPEF),CLOCK_CHECK_SPEF=$(abspath $(SPEF))) \
 	  CLOCK_CHECK_MODE=func CLOCK_CHECK_CORNER=ss_100C_1v60 \
 	  CLOCK_CHECK_REPORT=$(CURDIR)/$(CHECKS_DIR)/selftest/clocks_tight.rpt $(CHECK_OPENROAD) scripts/clock_checks.tcl)
 	grep -q 'over the clock path limit of 0.05 ns' $(CHECKS_DIR)/selftest/clocks_tight.log
-	@echo "check-clocks-selftest: the database without a tree and the tight limit were both rejected"
+	CLOCK_GOOD_ODB=$(abspath $(DB)) CLOCK_BROKEN_ODB=$(CURDIR)/$(CHECKS_DIR)/selftest/clock_spread_broken.odb \
+	  $(CHECK_OPENROAD) tests/cases/clock_spread_break.tcl
+	! $(call check_logged,$(CHECKS_DIR)/selftest/clocks_spread.log,$(CHECK_ENV) \
+	  CLOCK_CHECK_ODB=$(CURDIR)/$(CHECKS_DIR)/selftest/clock_spread_broken.odb CLOCK_CHECK_MODE=func \
+	  $(if $(SPEF),CLOCK_CHECK_SPEF=$(abspath $(SPEF))) \
+	  CLOCK_CHECK_CORNER=ss_100C_1v60 CLOCK_CHECK_REPORT=$(CURDIR)/$(CHECKS_DIR)/selftest/clocks_spread.rpt \
+	  $(CHECK_OPENROAD) scripts/clock_checks.tcl)
+	grep -q 'core_clk arrival spread .* is over the target of 0.3 ns' $(CHECKS_DIR)/selftest/clocks_spread.log
+	grep -q 'core_clk insertion .* is over the target of 5.0 ns' $(CHECKS_DIR)/selftest/clocks_spread.log
+	-$(call check_logged,$(CHECKS_DIR)/selftest/clocks_good.log,$(CHECK_ENV) \
+	  CLOCK_CHECK_ODB=$(abspath $(DB)) CLOCK_CHECK_MODE=func CLOCK_CHECK_CORNER=ss_100C_1v60 \
+	  $(if $(SPEF),CLOCK_CHECK_SPEF=$(abspath $(SPEF))) \
+	  CLOCK_CHECK_REPORT=$(CURDIR)/$(CHECKS_DIR)/selftest/clocks_good.rpt $(CHECK_OPENROAD) scripts/clock_checks.tcl)
+	good=$$(sed -n 's/.*core_clk all .*skew *\([0-9.]*\) ns/\1/p' $(CHECKS_DIR)/selftest/clocks_good.log); \
+	bad=$$(sed -n 's/.*core_clk all .*skew *\([0-9.]*\) ns/\1/p' $(CHECKS_DIR)/selftest/clocks_spread.log); \
+	test -n "$$good" && test -n "$$bad" && awk -v g=$$good -v b=$$bad 'BEGIN { exit !(b > g + 1.0) }'
+	@echo "check-clocks-selftest: the database without a tree, the tight limit, and the early and late registers were all rejected"
 
 checks-selftest: check-scan-selftest check-xprop-selftest check-sram-slew-selftest check-clocks-selftest

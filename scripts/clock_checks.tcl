@@ -13,6 +13,11 @@ set report   $::env(CLOCK_CHECK_REPORT)
 set sram     sky130_sram_2kbyte_1rw1r_32x512_8
 set failures 0
 
+# Targets of the specification (Block Specification, section 6.2), judged
+# for core_clk in func mode: insertion at ss, spread at ss and ff.
+set insertion_max 5.0
+set spread_max    0.3
+
 proc fail {message} {
   global failures
   puts "clock_checks: FAIL $message"
@@ -32,9 +37,32 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# A routed database is judged only on an extraction that matches it: a
+# SPEF of another layout leaves most drivers unannotated.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
 if {$spef ne ""} {
   read_spef $spef
   set parasitics "extracted, $spef"
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated} $annotation -> unannotated] ||
+      ![regexp {Found (\d+) partially unannotated} $annotation -> partial]} {
+    fail "no parasitic annotation report for $spef"
+  } elseif {$unannotated > 500 || $partial > 0} {
+    fail "$spef does not match $database: $unannotated drivers unannotated, $partial partly"
+  } else {
+    puts "clock_checks: $unannotated drivers without parasitics (unloaded outputs)"
+  }
+} elseif {$routed} {
+  fail "$database is routed, and no extraction was given"
+  set parasitics "none"
 } else {
   source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
   estimate_parasitics -placement
@@ -202,6 +230,15 @@ foreach clock [all_clocks] {
     lassign [spread $values] least mean most skew
     puts [format "clock_checks: %-8s %-6s %5d pins, insertion %6.3f min %6.3f mean %6.3f max, skew %6.3f ns" \
             $name $group [llength $values] $least $mean $most $skew]
+    if {$name ne "core_clk" || $mode ne "func" || $group ne "all"} {
+      continue
+    }
+    if {$corner eq "ss_100C_1v60" && $most > $insertion_max} {
+      fail [format "core_clk insertion %.3f ns at ss is over the target of %.1f ns" $most $insertion_max]
+    }
+    if {$corner in {ss_100C_1v60 ff_n40C_1v95} && $skew > $spread_max} {
+      fail [format "core_clk arrival spread %.3f ns at %s is over the target of %.1f ns" $skew $corner $spread_max]
+    }
   }
   if {![llength [dict get $groups flops]]} {
     fail "$name reaches no flop"
