@@ -17,127 +17,242 @@ other. Its behaviour at the ports is given in the Appleby-MAPS Interface
 Specification, and its clocks, budgets and floorplan in the Appleby-MAPS
 Block Specification.
 
+The block is not signed off. The views below come from the routed database
+of run r10, whose sign-off ends open with hold misses inside the block at
+every corner (worst -0.235 ns at ss_100C_1v60), slew and capacitance misses
+and the spread of the port registers' clock arrival, each listed with its
+figure in signoff/pending. A model-based timing run at the top does not see
+the internal hold misses.
+
+Every figure in these notes names its run. Figures marked r10 are refreshed
+from build/views/appleby_maps_timing.txt, which ``make views`` writes, and
+from the sign-off report of the same database.
+
 2 Hand-off views
 ================
 
-`make views` writes the views from the routed database of the last flow
-run into build/views/. Table 1 lists them. Each timing model is written in
-an OpenROAD session of its own, with its corner's Liberty loaded alone,
-because a model written with several corners loaded takes the slow
-clock-to-output at every corner, which hides hold misses at the top. The
-models are written without the SDC's port drivers and loads, and their
-clock-to-output includes the block's clock insertion delay (about 10.5 ns
-at ss_100C_1v60 in run r10).
+``make views RESULTS=<results folder>`` writes the views of the routed
+database <results folder>/6_final.odb into build/views/ and fails if any of
+them cannot be built or fails its check. It runs on two pinned cores in
+5 to 7 minutes (run r10). Table 1 lists the views and the check that each
+passes before the target ends.
 
 .. table:: Table 1. Hand-off views
 
-   ========================  ======================================================================
-   View                      Content
-   ========================  ======================================================================
-   GDS                       final layout, the ten SRAM macros included
-   LEF                       abstract with the outline, the signal pins, obstructions on met1
-                             to met4 and the supply pins on met5
-   Liberty                   timing model at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each
-                             written in a session with its own corner loaded alone
-   routed netlist            Verilog after scan insertion, clock tree and repair
-   SPEF                      parasitics extracted by the flow (the sign-off command extracts each
-                             corner again for its own timing)
-   SDC                       the block's constraints for the modes func and shift
-   restricted-view script    builds the yield-approved view of sky130_fd_sc_hd from the installed
-                             PDK at build time, and the top draws its own cells from it
-   cell check                lists every instance of a netlist or GDS whose cell is off the
-                             yield-approved list, and fails if there is one
-   ========================  ======================================================================
+   =================================  ==========================================  ==========================================
+   File                               Content                                     Check in make views
+   =================================  ==========================================  ==========================================
+   appleby_maps.gds                   final layout, the ten SRAMs merged          each SRAM cell equals the kit's GDS of the
+                                                                                  macro, layer for layer; cell check 0 off
+                                                                                  the list
+   appleby_maps.lef                   abstract: outline, signal pins,             pins on their edges, layers and in the
+                                      obstructions on li1 to met4, supply pins    node top's order; obstructions cover
+                                      on met5                                     met1 to met4 but for a notch at each pin;
+                                                                                  supply on met5 alone, at both edges
+   appleby_maps.v                     routed netlist, no supply pins              cell check 0 off the list
+   appleby_maps.pg.v                  routed netlist with VDD and VSS, for LVS    cell check 0 off the list
+   appleby_maps\_{max,nom,min}.spef   parasitics of each RC corner                read back at every corner with the
+                                                                                  netlist and the SDC
+   appleby_maps_{func,shift}.sdc      stand-alone constraints of each mode        plain constraints only; read back in sta
+                                                                                  on the hand-off alone, same slack as on
+                                                                                  the routed database
+   appleby_maps_func_<corner>.lib     timing model of func at ss_100C_1v60,       model timed in a wrapper equals the
+                                      tt_025C_1v80 and ff_n40C_1v95               block timed without derates and port
+                                                                                  drivers, within 2 ps (checks) and 10 ps
+                                                                                  (delays)
+   appleby_maps_shift_<corner>.lib    timing model of shift at ss_100C_1v60 and   as for func
+                                      ff_n40C_1v95
+   appleby_maps_timing.txt            model against the block at each corner      written by the check above
+   restricted_view.py,                restricted-view script and cell check,      run from the views folder: the view
+   cell_check.py, README.txt          with a note on how to run them              equals build/kit file for file, and the
+                                                                                  check passes the views' netlist and GDS
+   SOURCE                             the database the views came from
+   =================================  ==========================================  ==========================================
+
+The netlists leave out the fill and tap cells, which have neither a signal
+pin nor a device, and keep the 5,146 antenna diodes (run r10). The
+parasitics are extracted by the same tool, rules and settings as the
+sign-off's: OpenRCX with the PDK's rules.openrcx.sky130A.{max,nom,min}.calibre
+and the PDK's contact resistances for mcon and via to via4, in place of the
+flow's estimates that the database carries. In run r10 they equal the
+sign-off's own extraction line for line but for the hierarchy divider, which
+is kept at ``/``. Each corner takes the RC corner that the sign-off pairs
+with it: ss_100C_1v60 with max, tt_025C_1v80 with nom and ff_n40C_1v95 with
+min. The SRAMs' timing view is typical only and serves at every corner.
+
+The constraints are the project's SDC for each mode, evaluated on the routed
+database with all three corners loaded and written out, so that the sign-off procedures
+they source and its reference register become plain constraints. The port
+budgets count from the register clock pin nearest the mean core_clk arrival
+at every corner (u_emitter/upper_row_q[11] in run r10). The sign-off picks
+that register per corner, so its tt_025C_1v80 setup slack in func is
++3.474 ns against +3.492 ns with the view SDC, and in shift its setup slack
+differs by up to 0.022 ns at each corner (run r10). The other slacks
+agree.
 
 3 Pins
 ======
 
-Table 2 gives the side of each group of pins. The pin order inside each
-stream is the node top's, fixed at RTL freeze and given in the Appleby-MAPS
-Interface Specification, section 2.1. The die outline is 3,339.6 um by
-2,086.24 um.
+The die outline is 3,339.6 um by 2,086.24 um. Table 2 gives each group of
+pins with its edge, layer and order. Every signal pin is 2 um deep from the
+edge. The pin order of both streams is the node top's, fixed at RTL freeze
+(Appleby-MAPS Interface Specification, section 2.1).
 
-.. table:: Table 2. Pin sides
+.. table:: Table 2. Pins (run r10)
 
-   ====================  ===============================================================  ==================
-   Interface             Ports                                                            Side
-   ====================  ===============================================================  ==================
-   request stream        req_valid, req_data[63:0], req_ready                             south, west half
-   MAP stream            map_valid, map_data[63:0], map_kind[1:0], map_last, map_ready    south, east half
-   core clock and reset  core_clk, core_rst_n                                             south, centre
-   timestamp             ts_time[31:0], ts_build, ts_clk, ts_rst_n                        west
-   test                  test_mode, scan_en, scan_in[7:0], scan_out[7:0]                  east
-   supplies              power and ground straps on met5                                  east and west
-   ====================  ===============================================================  ==================
+   ===================  =====  =====  =======================================================  =====================
+   Group                Edge   Layer  Order                                                    Position (um)
+   ===================  =====  =====  =======================================================  =====================
+   request stream       south  met2   west to east: req_valid, req_data[0] to req_data[63],    x 49.77 to 1,609.91,
+                                      req_ready                                                pitch 23.9 to 24.4
+   core clock, reset    south  met2   core_rst_n, core_clk                                     x 1,659.77, 1,679.55
+   MAP stream           south  met2   west to east: map_valid, map_kind[0], map_kind[1],       x 1,729.69 to
+                                      map_last, map_data[0] to map_data[31], map_ready,        3,289.83, pitch 22.5
+                                      map_data[32] to map_data[63]                             to 23.0
+   timestamp            west   met3   south to north: ts_time[0] to ts_time[31], with          y 50.51 to 411.21
+                                      ts_rst_n, ts_clk and ts_build between ts_time[15] and
+                                      ts_time[16]
+   test                 east   met3   south to north: scan_in[k] and scan_out[k] in pairs      y 130.07 to 1,956.17
+                                      for chains 0 to 3, test_mode, scan_en, then chains
+                                      4 to 7
+   supplies VDD, VSS    east,  met5   horizontal straps across the block, 1.6 um wide,         75 VDD and 76 VSS
+                        west          alternating at a 13.6 um pitch                           straps
+   ===================  =====  =====  =======================================================  =====================
 
-Signal pins lie on met1 to met4, and their layers are given in the LEF. The
-block routes its own signals on met1 to met4 and its grid on met4 and met5,
-so the top routes no signal across it.
+The abstract obstructs li1 to met4 over the whole outline, except a notch at
+each signal pin that reaches 0.5 um past the pin on both sides along the
+edge, so that the top lands a wire of the pin's width on it from outside.
+met5 carries only the supply straps, which are the supply pins. The
+abstract gives no antenna areas for its pins.
 
-4 Clocks and resets
-===================
+4 Clocks, resets and test inputs
+================================
 
-Table 3 gives how the top must drive the clocks, the resets and the test
-controls.
+Table 3 gives how the top must drive each clock, reset and test input.
 
 .. table:: Table 3. Clock, reset and test inputs
 
    ==========  ==========================================================================
    Port        Drive from the top
    ==========  ==========================================================================
-   core_clk    80 MHz in func and 20 MHz in shift, modelled as driven by clkbuf_8
-   ts_clk      10.24 MHz, asynchronous to core_clk, modelled as driven by clkbuf_8.
-               It need not toggle in shift, when core_clk clocks the timestamp registers.
+   core_clk    80 MHz in func and at most 20 MHz in shift, from the top's tree, with the
+               block's pin balanced as a sink of the insertion in Table 4
+   ts_clk      10.24 MHz, asynchronous to core_clk. It need not toggle in test, when
+               core_clk clocks the timestamp registers.
    core_rst_n  asserted at any time, low for at least 2 core_clk cycles with core_clk
                running, released at any time
    ts_rst_n    low at 2 or more rising edges of ts_clk, released at any time
-   test_mode   low in functional operation
-   scan_en     low in functional operation
+   test_mode   low in functional operation, high for shift and capture
+   scan_en     low in functional operation and capture, high for shift
    ==========  ==========================================================================
 
 Both resets must be applied after power-up, because the timestamp registers
 have no asynchronous reset. The two resets need no order, and each is
-synchronised inside the block. Every other input is modelled as driven by
-buf_2, and every output as loaded with 20 fF. A top that drives or loads the
-pins harder must time the block again with its own figures.
+synchronised inside the block. With test_mode high the reset synchronisers
+are bypassed and core_rst_n and ts_rst_n act directly, so the tester must
+hold both high while it shifts and captures.
 
-With test_mode high, the reset synchronisers are bypassed and core_rst_n and
-ts_rst_n act directly, so the tester must hold both high while it shifts and
-captures.
+The block's sign-off models core_clk and ts_clk as driven by clkbuf_8, every
+other input by buf_2 and every output as loaded with 20 fF. A top that drives
+or loads the pins harder must time the block again with its own figures.
 
-5 Power
-=======
+Table 4 gives the clock insertion from each clock pin to the block's
+registers, as the timing models carry it (min_clock_tree_path and
+max_clock_tree_path) and as the block's sign-off timing sees it with 5%
+derates and the clkbuf_8 driver. The mean is the arrival at the registers
+next to the ports, from which the port budgets count.
 
-The supply pins are the ends of the met5 straps at the east and west edges,
-and the top must connect both edges. The block's static IR analysis feeds the
-grid only at those strap ends. Its limit of 3% per rail (54 mV at 1.8 V) is
-this level's share of the chip's drop, and the drop in the top's grid up to
-the block's edges adds to it and must fit in the top's own share. The
-analysis assumes 5 mW for each SRAM, which is an estimate.
+.. table:: Table 4. Clock insertion in ns, rising edge (run r10)
 
-6 Scan
-======
+   ============  ========  ===============  ==============  ======================
+   Corner        Clock     Model, min/max   Block, min/max  Mean at port registers
+   ============  ========  ===============  ==============  ======================
+   ss_100C_1v60  core_clk  9.374 / 11.539   8.942 / 12.157  10.225
+   tt_025C_1v80  core_clk  5.146 / 6.316    4.908 / 6.654   5.584
+   ff_n40C_1v95  core_clk  3.320 / 4.006    3.167 / 4.221   3.594
+   ss_100C_1v60  ts_clk    1.572 / 1.630    1.531 / 1.754   1.643
+   tt_025C_1v80  ts_clk    0.853 / 0.891    0.831 / 0.958   0.894
+   ff_n40C_1v95  ts_clk    0.543 / 0.570    0.529 / 0.613   0.571
+   ============  ========  ===============  ==============  ======================
 
-The block has eight scan chains, from scan_in[k] to scan_out[k], on
-core_clk. Table 4 gives the test settings.
+5 Timing model
+==============
 
-.. table:: Table 4. Test settings
+Each model is written by write_timing_model in an OpenROAD session of its
+own with only its corner's Liberty and its RC corner's parasitics loaded,
+because with several corners loaded the model takes the slow corner's delays
+at every corner and would hide hold misses at the top. The models are written
+from the view SDC without its set_driving_cell lines, so that the driver of
+core_clk is not counted into every arc. The model writer sets the SDC's
+derates, port delays and loads aside.
 
-   =========  =========  =======  ===================================================
-   Operation  test_mode  scan_en  Clock
-   =========  =========  =======  ===================================================
-   shift      1          1        core_clk at up to 20 MHz
-   capture    1          0        core_clk, which also clocks the timestamp registers
-   =========  =========  =======  ===================================================
+Table 5 gives, for the stream and timestamp ports in func, the model's figures
+beside the block's own from its sign-off timing (the view SDC with derates and
+drivers, the same parasitics). Setup is how long before the clock edge at the
+block's pin the data must arrive, and hold how long after it the data must
+stay, both without uncertainty. Clock-to-output counts from the same edge at
+20 fF. Each figure is the worst of its group.
 
-The chains are balanced to one flop and hold about 1,125 flops each in the
-planned design. The SRAMs are not scanned, and the clock gates pass the clock
-while scan_en is high. In the RTL scan_out is tied low, so that only the
-routed netlist drives it. A top-level simulation on the block's RTL therefore
-cannot shift the chains.
+.. table:: Table 5. Model against block in func, ns (run r10)
 
-7 Timing at the top
+   ==========  ===============  ================  ================  ================
+   Ports       Figure           ss_100C_1v60      tt_025C_1v80      ff_n40C_1v95
+                                model / block     model / block     model / block
+   ==========  ===============  ================  ================  ================
+   req_valid,  setup            -6.935 / -6.263   -4.018 / -3.659   -2.582 / -2.349
+   req_data    hold             8.431 / 8.991     4.686 / 4.992     3.006 / 3.206
+   map_ready   setup            -6.054 / -5.338   -3.202 / -2.812   -2.233 / -1.982
+               hold             7.783 / 8.389     4.303 / 4.637     2.752 / 2.949
+   ts_time,    setup (ts_clk)   1.956 / 2.196     0.945 / 1.078     0.600 / 0.686
+   ts_build    hold (ts_clk)    -0.414 / -0.247   -0.225 / -0.134   -0.162 / -0.103
+   map_valid,  clock-to-output  12.389 / 13.050   6.588 / 6.940     4.233 / 4.459
+   map_data,   max
+   map_kind,   clock-to-output  10.852 / 10.347   5.900 / 5.625     3.804 / 3.627
+   map_last    min
+   req_ready   clock-to-output  12.237 / 12.890   6.642 / 6.995     4.289 / 4.517
+               max
+               clock-to-output  12.204 / 11.631   6.599 / 6.289     4.262 / 4.061
+               min
+   ==========  ===============  ================  ================  ================
+
+The model is the more optimistic in every figure, by 0.17 to 0.72 ns at
+ss_100C_1v60, 0.09 to 0.39 ns at tt_025C_1v80 and 0.06 to 0.25 ns at
+ff_n40C_1v95. All but at most 0.05 ns of it is the 5% derate early and late,
+applied in the block's timing over the clock insertion and the path and set
+aside by the model writer. The rest is the port drivers of the sign-off's SDC
+(buf_2 at the data inputs, clkbuf_8 at core_clk), which the model leaves to
+the top. Timed without derates and drivers, the block gives the model's
+figures to within 0.1 ps for setup and hold, 0.6 ps for clock-to-output at
+the stream ports and 7.8 ps at scan_out, which ``make views`` checks. The shift models agree with the block in the same way.
+
+At the top, a 5% cell derate on the model's arcs restores the block's
+clock-to-output (12.389 x 1.05 = 13.01 ns against 13.05 ns at ss). It does
+not restore setup and hold, which are checks: a top timed with the models
+must add the difference of Table 5 to the model's setup and hold, or take the
+block's figures. Sign-off of the top times the block flat with the netlist,
+the SPEF and the view SDC.
+
+With an ideal clock at the block's pin, OpenSTA takes the pin's latency as
+that of the block's registers and subtracts the model's min_clock_tree_path
+("macro clock tree delay"). Before the top's tree is built its timing
+therefore assumes the block's pin balanced. With a propagated clock the
+model's arcs count from the pin.
+
+6 Timing at the top
 ===================
+
+The stream ports keep the budgets of the Appleby-MAPS Block Specification,
+section 2.2, counted from the mean clock arrival at the block's port
+registers (Table 4). The top's tree must deliver core_clk to the block's pin
+about one insertion earlier than to its own registers on the streams. With
+the pin so balanced the hold figures of Table 5 fall below the mean arrival
+at every corner (8.991 - 10.225 = -1.234 ns for the request stream at ss),
+so a top path of zero delay meets hold.
+
+map_ready is not registered at its pin and drives the enables of the MAP
+output register directly. The framer's ready register therefore starts a
+single-cycle path into the block, which the top must hold to the input budget
+of map_ready.
 
 The top must time the timestamp bus. ts_time and ts_build are sampled at
 every rising edge of ts_clk by registers next to their pins, and the block's
@@ -148,23 +263,88 @@ synchroniser and a held word whose paths are bounded by a maximum delay. A
 flat timing run at the top must keep that bound, so it must not declare the
 two clocks as clock groups, which would remove it.
 
-The stream ports keep the budgets of the Appleby-MAPS Block Specification,
-section 2.2, counted from the mean clock arrival at the block's port
-registers. The Liberty model includes the block's own clock latency, and the
-top's tree must balance core_clk at the block's pin against its own
-registers to meet those budgets. map_ready is not registered at its pin and
-drives the enables of the MAP output register directly. The framer's ready
-register therefore starts a single-cycle path into the block, and the top
-must hold it to the input budget of map_ready.
-
 In shift every functional port keeps its delay against core_clk, so the top
 times the same ports in both modes.
 
-8 Figures still to come
-=======================
+7 Power and supply
+==================
 
-The routed figures of this hand-off are the pin coordinates, the die
-outline, the slack in each mode and corner, the clock latency at the pins,
-the static IR drop, the chain lengths and the count of the cell check. They
-come from the flow's runs and are kept in the run records, which also say
-which checks passed.
+The supply pins are the ends of the met5 straps at the east and west edges,
+and the top must connect every strap at both edges. The block's static IR
+analysis feeds the grid at those strap ends alone (150 points for VDD, 152
+for VSS). Table 6 gives its result against the limit of 3% per rail, which is
+this level's share of the chip's drop. The drop in the top's grid up to the
+block's edges adds to it and must fit in the top's own share.
+
+.. table:: Table 6. Static IR drop at tt_025C_1v80 on the workload (run r10)
+
+   ======  =====================  ================  ==============================================
+   Rail    Drop                   Limit             Worst point
+   ======  =====================  ================  ==============================================
+   VDD     6.72 mV (0.373%)       54 mV (3%)        map store 1 macro, (1,269.37, 971.53) um
+   VSS     6.51 mV (0.362%)       54 mV (3%)        map store 1 macro, (1,269.37, 971.53) um
+   ======  =====================  ================  ==============================================
+
+The power on the workload run of the testbench at tt_025C_1v80, mode func,
+is 122.6 mW (run r10). Of it 94.4 mW is the SRAMs' own figure, 15.3 mW the
+clock network and 0.18 mW leakage. The activity comes from a simulation
+without cell delays, so glitch power is left out.
+
+8 Routing over the block
+========================
+
+The top routes no signal over the block on any layer, because the block's
+timing and parasitics were extracted with no wire above it. li1 to met4 are
+obstructed in the abstract. met5 over the block holds the supply straps, and
+the top connects to them only at the east and west edges. Signals reach the
+pins from outside the outline, on the pin's layer and at its width.
+
+9 Scan
+======
+
+The block has eight scan chains, from scan_in[k] to scan_out[k], on
+core_clk. Table 7 gives the test settings.
+
+.. table:: Table 7. Test settings
+
+   =========  =========  =======  ===================================================
+   Operation  test_mode  scan_en  Clock
+   =========  =========  =======  ===================================================
+   shift      1          1        core_clk at up to 20 MHz
+   capture    1          0        core_clk, which also clocks the timestamp registers
+   =========  =========  =======  ===================================================
+
+The chains hold 1,035 or 1,036 flops each (run r10). The SRAMs are not
+scanned, and the clock gates pass the clock while scan_en is high. In the RTL
+scan_out is tied low, so that only the routed netlist drives it. A top-level
+simulation on the block's RTL therefore cannot shift the chains.
+
+10 Estimates
+============
+
+The SRAMs have a typical-only timing view, which serves at every corner with
+a 10% derate in the block's own timing. The following figures rest on it and
+are estimates:
+
+- setup and hold slack of every path into or out of an SRAM inside the block
+- the slew at the SRAMs' address, mask and select pins
+- the SRAMs' share of the power (94.4 mW of 122.6 mW) and so the IR drop
+
+The port figures of Table 5 and the clock insertion of Table 4 do not pass
+through an SRAM, because every stream port is registered next to its pin.
+
+11 What the top must run again
+==============================
+
+The views do not replace the following runs at the top:
+
+- timing with the top's own clock tree, at the slow and fast corners, with
+  the block flat (netlist, SPEF and view SDC) for sign-off
+- hold on the stream ports once the top's tree is built, since the block's
+  hold figures are nearly one insertion long and are met only with the
+  block's pin balanced
+- DRC and LVS on the merged GDS, with the netlist with supply pins
+- antenna checks on the nets into the block's pins, on the merged layout,
+  since the abstract gives no antenna areas
+- the cell check on the top's own netlist and GDS with the copied script
+- the static IR drop from the top's supply to the block's strap ends
