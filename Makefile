@@ -155,7 +155,7 @@ do-drt: $(FLOW_INPUTS)
 	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 do-gds: $(FLOW_INPUTS)
-	$(FLOW_MAKE) gds
+	$(FLOW_MAKE) do-gds
 
 # Slack, clock arrival, cells and SRAM pin slew of one stage, in every mode
 # at both corners, one session each. STAGE is the database's stem (4_cts,

@@ -46,6 +46,10 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # pins are driven from beside them and held to this design limit instead.
 set_max_transition 0.75 [current_design]
 
+# Repair splits nets of more than 16 loads. Spread across the block, a net
+# of 30 to 50 gates drew an antenna diode at almost every gate (run r13).
+set_max_fanout 16 [current_design]
+
 # ===========================================================================
 # core_clk interfaces
 # ===========================================================================

@@ -139,7 +139,66 @@ plusargs, as the sign-off names it.
    |            | checked those paths.               |          | hold on core_clk.                      |                                    |
    +------------+------------------------------------+----------+----------------------------------------+------------------------------------+
 
-3 Status
+3 Clock tree review
+===================
+
+The core_clk tree was redesigned after run r10, whose tree gave 9.59 to
+12.04 ns of insertion at ss and a 2.45 ns spread after routing. The new
+tree (Block Specification, section 6.2) and its clock check were reviewed
+against the requirements and the specification by working cases through
+the script on the placed database of run r12. The review ran while r12 was
+in the flow, so r12 itself had the first fault below. Table 2 gives the
+findings.
+
+.. table:: Table 2. Clock tree review findings
+
+   +------------+------------------------------------+----------+----------------------------------------+------------------------------------+
+   | Id         | Failing case                       | Severity | Fix                                    | Covered by                         |
+   +============+====================================+==========+========================================+====================================+
+   | T-1        | The flow's CTS step clones every   | serious  | The tree is built in POST_CTS_TCL,     | run r13: 4_1_cts log, clock check  |
+   |            | clock inverter next to its loads   |          | after that step, and the stock step    | on the routed block                |
+   |            | after PRE_CTS_TCL. In r12 one      |          | is given only ts_clk.                  |                                    |
+   |            | spine inverter became 17 on one    |          |                                        |                                    |
+   |            | net (1.18 ns slew), and arrivals   |          |                                        |                                    |
+   |            | spread 2.22 ns at ss.              |          |                                        |                                    |
+   +------------+------------------------------------+----------+----------------------------------------+------------------------------------+
+   | T-2        | The balance stalled: pads 3 um     | serious  | Pads in every pass, spaced to drive    | run r13: balance passes in the     |
+   |            | apart gave 0.2 ns, not the 0.35 ns |          | wire; a spine node over two tap points | 4_1_cts log; spread after          |
+   |            | assumed; clkbuf_8 taps on loaded   |          | drives at most four taps; the east     | extraction in the run record       |
+   |            | nodes could not be made faster;    |          | spine has only its own half's tap      |                                    |
+   |            | the partial spine's west half had  |          | points; leaf drivers are sized and     |                                    |
+   |            | no wire. Spread 0.98 ns at ss.     |          | padded too.                            |                                    |
+   +------------+------------------------------------+----------+----------------------------------------+------------------------------------+
+   | T-3        | Level-1 spine nets carried up to   | serious  | Four taps at most on each level-1      | clock check slew table at ss on    |
+   |            | 18 taps (0.71 ns slew at ss), and  |          | inverter, taps held to 0.08 pF; the    | the routed block                   |
+   |            | the split to level-3 wires run     |          | specification states the spine's       |                                    |
+   |            | 830 um against the stated 600 um.  |          | 830, 415 and 207 um stages.            |                                    |
+   +------------+------------------------------------+----------+----------------------------------------+------------------------------------+
+   | T-4        | The clock check used the flow's    | moderate | A routed database needs an extraction, | check-clocks-selftest (a SPEF of   |
+   |            | SPEF for every corner, or          |          | the sign-off's per corner where it     | another layout fails on its        |
+   |            | placement estimates, on a routed   |          | exists, and one that leaves over 500   | unannotated drivers)               |
+   |            | block, and passed without saying   |          | drivers unannotated is refused.        |                                    |
+   |            | so.                                |          |                                        |                                    |
+   +------------+------------------------------------+----------+----------------------------------------+------------------------------------+
+   | T-5        | The spread selftest passed on any  | moderate | The broken database also has a         | check-clocks-selftest              |
+   |            | routed database, since the good    |          | register behind 14 extra stages and    |                                    |
+   |            | one already failed the target, and |          | must fail the insertion target, and    |                                    |
+   |            | the insertion target was never     |          | its spread must exceed the good        |                                    |
+   |            | exercised.                         |          | database's by 1 ns.                    |                                    |
+   +------------+------------------------------------+----------+----------------------------------------+------------------------------------+
+   | T-6        | Sizing does not track from ss to   | moderate | clkbuf_1 is no longer used; taps and   | clock check at ff on the routed    |
+   |            | ff: at 0.035 pF clkbuf_1 and       |          | leaves keep clkbuf_8, 4 and 2 and      | block                              |
+   |            | clkbuf_8 differ by 0.26 ns at ss   |          | sdlclkp_4 and 2. The balance is still  |                                    |
+   |            | and 0.036 ns at ff.                |          | made at ss only.                       |                                    |
+   +------------+------------------------------------+----------+----------------------------------------+------------------------------------+
+   | T-7        | The specification claimed balance  | minor    | Text corrected: stage kinds match,     | this review                        |
+   |            | without delay cells and equal wire |          | pads and sizes make the rest, the      |                                    |
+   |            | on every spine; Table 10 added up  |          | partial spine is named, the insertion  |                                    |
+   |            | to 4.3 ns, not 5.0 ns; SRAM clock  |          | basis shows 0.7 ns for extraction, and |                                    |
+   |            | pins were left out of the slew bar |          | the slew bar covers SRAM clock pins.   |                                    |
+   +------------+------------------------------------+----------+----------------------------------------+------------------------------------+
+
+4 Status
 ========
 
 The results of the covering runs are kept in the run records, and a finding

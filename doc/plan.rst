@@ -392,6 +392,70 @@ reaches the few registers of maps_ts_sync at the south-west corner through
 the test clock mux, a single mux2_4 that selects core_clk when test_mode is
 high.
 
+6.2 Clock tree
+--------------
+
+The core_clk tree has the same kinds of stage on every path to a register,
+so that most of its balance comes from the floorplan's symmetry. A
+clkbuf_8 beside the clock pin drives a trunk of clkinv_8 repeaters, evenly
+spaced and at most 600 um apart, up the centre column between the central
+macros. Every horizontal channel is a spine: the band under the flow table,
+the band between the flow table and the lower map row, the spine between
+the map rows, the north channel, and the free east half of the flow table
+row. A spine is a binary tree of one split cell and three clkinv_8 levels
+whose 16 tap points lie the core width over 16 apart, each the same wire
+distance (7/16 of the core width) from the centre column. Its stages drive
+830, 415 and 207 um of wire, longer than the trunk's, at up to 0.25 pF. The
+spine along the free east half of the flow table row has only the tap
+points of that half. The split is an inverter or a clkbuf_8, so that every
+register sees an even number of inversions. A node over two tap points
+drives at most four tap buffers, and more inverters share the node where
+more taps are needed.
+
+Below each tap point, a tap buffer drives the leaf drivers near it. A leaf
+driver is a clkbuf_8 over ungated registers, a clock gate beside its own
+registers, or a buffer beside an SRAM clock pin. A gate whose registers are
+spread wider than its load limit is copied, each copy with the same enable
+and test enable, so that every gate drives its registers directly. The test
+clock mux stands where a tap would.
+
+The spines differ in their distance from the clock pin. Each spine's feed
+gets clkbuf_8 stages laid along its channel up to 600 um apart, whose delay
+follows the trunk's from ss to ff because they drive wire as the trunk
+does. The taps are then sized for delay (clkbuf_8, 4 or 2) toward the mean
+arrival of all registers, and a tap or leaf driver that is early by more
+than 0.15 ns gets clkbuf_8 stages of its own, spaced to drive up to 200 um
+of wire. Leaf drivers are sized last (clkbuf_8, 4 or 2, and sdlclkp_4 or
+2), within the loads that keep their clock pins inside the slew bar. The
+balance is timed at ss on placement estimates with the wire parasitics of
+each corner fitted to the sign-off extraction.
+
+Table 10 gives the targets of the tree, which the project's clock check
+judges on the routed block with the sign-off extraction of each corner.
+
+.. table:: Table 10. Clock tree targets (core_clk, func mode)
+
+   =====================================  ==========================  =========================================
+   Target                                 Value                       Basis
+   =====================================  ==========================  =========================================
+   insertion to every register and SRAM   at most 5.0 ns at ss        about 3.5 mm from the pin to the farthest
+   clock pin                                                          tap, at about 0.55 ns/mm of clkinv_8
+                                                                      trunk (1.9 ns), plus root, tap and leaf
+                                                                      stages (1.4 ns) and balance (1.0 ns),
+                                                                      4.3 ns, and 0.7 ns for extraction
+   arrival spread, registers and SRAM     at most 0.3 ns at ss and    hold uncertainty of 50 ps and the
+   clock pins                             at ff                       shortest register paths; 5% OCV on
+                                                                      1 ns of unshared tree is 0.1 ns
+   slew at register and SRAM clock pins   at most 150 ps at tt        the sign-off's clock slew bar
+   port register arrivals                 within 0.5 ns of the mean   the sign-off's port skew bar
+   =====================================  ==========================  =========================================
+
+The load limits follow from the slew bar. A clkbuf_8 leaf reaches 150 ps at
+tt near 0.08 pF, and an sdlclkp_4 near 0.045 pF, so leaves are held to
+0.075 pF and gates to 0.040 pF, at about 0.45 and 0.50 ns at ss. A tap
+drives at most 0.08 pF. A trunk repeater drives up to 600 um of wire,
+about 0.15 pF, at about 0.40 ns at ss with 0.3 ns of output slew.
+
 7 Power
 =======
 
@@ -399,9 +463,9 @@ The grid uses met1 followpins, met4 vertical straps between the macros and
 met5 horizontal straps across the whole block. The met5 straps reach each
 SRAM's met4 supply rings through a macro grid. The supply pins are the met5
 straps at the east and west edges, and the IR analysis is fed only there.
-Table 10 derives the static IR budget. The SRAM power is an estimate.
+Table 11 derives the static IR budget. The SRAM power is an estimate.
 
-.. table:: Table 10. Static IR budget
+.. table:: Table 11. Static IR budget
 
    ======================================  ==================================
    Item                                    Value

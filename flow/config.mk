@@ -37,6 +37,9 @@ export CORNERS            = slow fast
 export SLOW_LIB_FILES     = $(KIT_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)
 export FAST_LIB_FILES     = $(KIT_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)
 
+# Wire parasitics by corner, fitted to the sign-off extraction
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/layer_rc.tcl
+
 # Fill, tap and tie cells, all of them inside the restricted view
 export FILL_CELLS         = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 \
                             sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
@@ -88,10 +91,11 @@ export PRE_DETAIL_PLACE_TCL  = $(HOOKS)/legalise.tcl
 # ---------------------------------------------------------------------------
 # Clock tree and repair
 # ---------------------------------------------------------------------------
-# The core_clk tree is built by PRE_CTS_TCL. The stock builder is then
-# given only ts_clk, whose one load is the buffer at its pin, so it adds
-# nothing. Port budgets follow the tree, so the SDC is read again after it
-# is built and repair runs from the hook.
+# The core_clk tree is built by POST_CTS_TCL, after the stock step, which
+# clones clock inverters and is given only ts_clk, whose one load is the
+# test clock mux, so it adds nothing. PRE_CTS_TCL places the flow table's
+# read capture and the scan output buffers. Port budgets follow the tree,
+# so the SDC is read again after it is built and repair runs from the hook.
 export PRE_CTS_TCL        = $(HOOKS)/pre_cts.tcl
 export CTS_ARGS           = -clk_nets ts_clk -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1

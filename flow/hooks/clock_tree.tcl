@@ -1,52 +1,76 @@
 # ---------------------------------------------------------------------------
-# clock_tree.tcl : core_clk tree built level by level by location
+# clock_tree.tcl : core_clk trunk, spines, taps and leaves built by location
 # ---------------------------------------------------------------------------
-# Every core_clk register hangs on a leaf: a leaf buffer, or a clock gate
-# that drives its registers directly. Each SRAM clock pin gets a buffer of
-# its own beside it. A gate with more registers takes leaf buffers of its
-# own and joins the tree at the level that its subtree needs. Each tree
-# level clusters the pins below it by recursive bisection, inside one
-# floorplan region until every region is down to one entry, and places a
-# clock buffer at the centre of each cluster. The tree is then timed, and
-# early branches are delayed by clkbuf_2 stages until the arrivals meet.
-# The stock builder strung delay buffers onto a binary tree to balance the
-# gates, which gave 7.5 ns of insertion and 4.4 ns of spread at ss.
+# Every path has the same kinds of stage. A clkbuf_8 at the clock pin drives
+# a trunk of clkinv_8 repeaters up the centre column. Each horizontal
+# channel has a spine: a split cell and three clkinv_8 levels whose 16 taps
+# lie the same wire distance from the centre column. A tap buffer, sized
+# for delay, drives the leaf drivers near it, and each leaf driver drives
+# its registers: a clkbuf_8 for ungated registers, a clock gate (copied
+# until every copy is beside its registers) for gated ones, and a buffer
+# beside each SRAM clock pin. The spines are then balanced against each
+# other by clkbuf_8 stages on their feeds, and taps and leaves by their
+# size and by stages of their own. Derivation of the limits below:
+# Appleby-MAPS Block Specification, section 6.2.
 
 # The flow sources hooks inside a procedure, so what the procedures below
 # share is declared global.
-global repeat_um repeat_index block db dbu buffer_models macro_boxes core_x0 core_y0 core_x1 core_y1 \
-  site_width row_height wire_cap_per_um arrivals ranges children pad_master pad_index macro_rows
+global block db dbu core_x0 core_y0 core_x1 core_y1 site_width row_height \
+  macro_boxes wire_cap_per_um sized_buffers leaf_sizes spines slot_width node_index \
+  trunk_master pad_master trunk_heights feed_nets feed_stages spine_inputs \
+  pad_index centre_x tap_pad_index
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Loads in pF. Wire at the clock layer's 0.215 fF/um, with a tenth for detours.
-set wire_cap_per_um 0.000236
+# Loads in pF. Clock wire at met3's 0.215 fF/um, less met4's share.
+set wire_cap_per_um 0.000210
 
-# Each cluster gets the clock buffer whose delay at its load comes nearest
-# the stage target, so that light clusters are not early. Delay is taken as
-# a + b * load from the ss Liberty tables at a 0.3 ns input slew.
-set buffer_models {
-  sky130_fd_sc_hd__clkbuf_8 0.306 1.87
-  sky130_fd_sc_hd__clkbuf_4 0.323 3.22
-  sky130_fd_sc_hd__clkbuf_2 0.258 5.69
+# ===========================================================================
+# Limits and cells
+# ===========================================================================
+# Register clock pins may see 150 ps of slew at tt. That holds a clkbuf_8
+# leaf to 0.075 pF and an sdlclkp_4 gate to 0.040 pF, at about 0.45 and
+# 0.50 ns at ss. A tap drives up to 0.08 pF of leaf inputs and wire.
+set leaf_cap_limit 0.075
+set gate_cap_limit 0.040
+set tap_cap_limit  0.080
+
+set leaf_master     sky130_fd_sc_hd__clkbuf_8
+set trunk_master    sky130_fd_sc_hd__clkinv_8
+set pad_master      sky130_fd_sc_hd__clkbuf_8
+set gate_clone_name sky130_fd_sc_hd__sdlclkp_4
+
+# Delay at ss as a + b * load (pF), from the Liberty tables at 0.3 ns input
+# slew, for the tap and SRAM buffers that are sized for delay.
+# Each is used up to the load at which its output slew reaches 0.6 ns.
+# clkbuf_1 is left out: its delay at light load does not track the
+# others' from ss to ff.
+set sized_buffers {
+  sky130_fd_sc_hd__clkbuf_8 0.300 1.90 0.25
+  sky130_fd_sc_hd__clkbuf_4 0.320 3.30 0.13
+  sky130_fd_sc_hd__clkbuf_2 0.260 5.70 0.07
 }
 
-# A register clock pin may see at most 150 ps of slew at tt, about 270 ps
-# at ss. That caps a leaf buffer at 0.09 pF (0.47 ns) and a gate that
-# drives its registers directly at 0.05 pF (0.54 ns). Leaves take the
-# fastest buffer too (target 0): smaller ones hit the stage delay but broke
-# the slew limit at tt, and the balance below evens out their delay. Tree stages take up
-# to 0.30 pF (0.87 ns) on the fastest buffer (target 0), since across this
-# die fewer and slower stages give less insertion than a binary tree of
-# light ones.
-set leaf_cap_limit  0.090
-set leaf_target     0.0
-set gate_cap_limit  0.050
-set gate_tree_limit 0.160
-set tree_cap_limit  0.300
-set tree_target     0.0
+# Leaf drivers are resized the same way, within the load at which each
+# reaches 150 ps of slew at tt on the register clock pins.
+set leaf_sizes {
+  buffer {
+    sky130_fd_sc_hd__clkbuf_8 0.300 1.90 0.075
+    sky130_fd_sc_hd__clkbuf_4 0.320 3.30 0.040
+    sky130_fd_sc_hd__clkbuf_2 0.260 5.70 0.025
+  }
+  gate {
+    sky130_fd_sc_hd__sdlclkp_4 0.367 3.40 0.040
+    sky130_fd_sc_hd__sdlclkp_2 0.352 5.60 0.025
+  }
+}
+set tap_target   0.55
+set leaf_target  0.45
+
+# Trunk repeaters at most 600 um apart (about 0.15 pF of wire)
+set trunk_step_um 600.0
 
 # ===========================================================================
 # Placement helpers
@@ -59,25 +83,16 @@ set core_y1 [$core yMax]
 set site_width [expr {round(0.46 * $dbu)}]
 set row_height [expr {round(2.72 * $dbu)}]
 
-# Macro outlines with a margin, so that no buffer is dropped onto a macro
-# that the legaliser cannot move it off.
 set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    set margin [expr {6 * $dbu}]
-    lappend macro_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                              [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-  }
-}
-
-# Macro rows, each {bottom top {left right} ...}, for the regions below
 set macro_rows {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set box [$inst getBBox]
+  set margin [expr {6 * $dbu}]
+  lappend macro_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
   set placed 0
   for {set index 0} {$index < [llength $macro_rows]} {incr index} {
     lassign [lindex $macro_rows $index] bottom top spans
@@ -93,62 +108,11 @@ foreach inst [$block getInsts] {
 }
 set macro_rows [lsort -integer -index 0 $macro_rows]
 
-# The free area between macros falls into regions: the bands between macro
-# rows, and inside a row the channels between its macros. Tree clusters stay
-# inside one region until each region has a single entry, so that no tree
-# net below the top levels has to find its way round a macro.
-proc region_of {x y} {
-  global macro_rows
-  set band 0
-  foreach row $macro_rows {
-    lassign $row bottom top spans
-    if {$y >= $bottom && $y <= $top} {
-      set column 0
-      foreach span $spans {
-        if {[lindex $span 1] <= $x} {
-          incr column
-        }
-      }
-      return "row${band}_$column"
-    }
-    if {$y > $top} {
-      incr band
-    }
-  }
-  return "band$band"
-}
-
-# Clusters for one tree level: by region first, then by load
-proc cluster_level {entries limit} {
-  set groups [dict create]
-  foreach entry $entries {
-    dict lappend groups [region_of [lindex $entry 0] [lindex $entry 1]] $entry
-  }
-  set largest 0
-  dict for {region group} $groups {
-    set largest [expr {max($largest, [llength $group])}]
-  }
-  if {$largest <= 1} {
-    return [list [bisect $entries $limit 4] {}]
-  }
-  set clusters {}
-  set carried {}
-  dict for {region group} $groups {
-    if {[llength $group] == 1} {
-      lappend carried {*}$group
-    } else {
-      lappend clusters {*}[bisect $group $limit 4]
-    }
-  }
-  return [list $clusters $carried]
-}
-
 proc legal_point {x y} {
   global macro_boxes core_x0 core_y0 core_x1 core_y1 site_width row_height
   foreach box $macro_boxes {
     lassign $box x0 y0 x1 y1
     if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-      # Push the point out through the nearest macro edge.
       set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
                       [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
       lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
@@ -177,39 +141,105 @@ proc pin_cap {iterm} {
   return [get_property [lindex $pins 0] capacitance]
 }
 
-# The clock buffer whose delay at this load is nearest the stage target
-proc buffer_for_load {load target} {
-  global buffer_models db
+# A clock cell at a point, its output on a new clock net
+proc place_cell {master_name name point} {
+  global block db
+  lassign [legal_point {*}$point] x y
+  set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "${name}_clk"]
+  $net setSigType CLOCK
+  [cell_output $inst] connect $net
+  return $inst
+}
+
+proc cell_output {inst} {
+  foreach name {X Y GCLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  error "clock_tree: [$inst getName] has no clock output"
+}
+
+proc cell_input {inst} {
+  foreach name {A CLK A1} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+  }
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  error "clock_tree: [$inst getName] has no clock input"
+}
+
+# The buffer whose delay at this load is nearest the target
+proc model_delay {name load} {
+  global sized_buffers
+  foreach {buffer a b limit} $sized_buffers {
+    if {$buffer eq $name} {
+      return [expr {$a + $b * $load}]
+    }
+  }
+  error "clock_tree: no delay model for $name"
+}
+
+# A leaf driver's size for a target delay, and the model delay of its own
+proc leaf_size {kind name load target} {
+  global leaf_sizes
+  set best $name
+  set best_error 1e9
+  foreach {size a b limit} [dict get $leaf_sizes $kind] {
+    if {$load > $limit && $size ne [lindex [dict get $leaf_sizes $kind] 0]} {
+      continue
+    }
+    set error [expr {abs($a + $b * $load - $target)}]
+    if {$error < $best_error} {
+      set best $size
+      set best_error $error
+    }
+  }
+  return $best
+}
+
+proc leaf_delay {kind name load} {
+  global leaf_sizes
+  foreach {size a b limit} [dict get $leaf_sizes $kind] {
+    if {$size eq $name} {
+      return [expr {$a + $b * $load}]
+    }
+  }
+  return ""
+}
+
+proc sized_buffer {load target} {
+  global sized_buffers
   set best ""
-  foreach {name a b} $buffer_models {
+  foreach {name a b limit} $sized_buffers {
+    if {$load > $limit && $name ne "sky130_fd_sc_hd__clkbuf_8"} {
+      continue
+    }
     set error [expr {abs($a + $b * $load - $target)}]
     if {$best eq "" || $error < $best_error} {
       set best $name
       set best_error $error
     }
   }
-  return [$db findMaster $best]
-}
-
-# A clock buffer at a point, its output on a new clock net
-proc place_buffer {name point {load 1.0} {target 1.0}} {
-  global block
-  lassign [legal_point {*}$point] x y
-  set inst [odb::dbInst_create $block [buffer_for_load $load $target] $name]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block "${name}_clk"]
-  $net setSigType CLOCK
-  [$inst findITerm X] connect $net
-  return $inst
+  return $best
 }
 
 # ===========================================================================
 # Clustering
 # ===========================================================================
 # An entry is {x y cap iterm}. A cluster's load is its pins and a wire
-# estimate from its bounding box (half perimeter, plus a term for the
-# branches that the pin count adds).
+# estimate from its bounding box.
 proc cluster_load {entries} {
   global wire_cap_per_um dbu
   set xs {}; set ys {}; set cap 0.0
@@ -236,9 +266,9 @@ proc cluster_centre {entries} {
 }
 
 # Split along the longer side at the median until each part is within the
-# limit. Two entries are never split, so every level at least halves.
-proc bisect {entries limit {minimum 3}} {
-  if {[llength $entries] < $minimum || [cluster_load $entries] <= $limit} {
+# limit.
+proc bisect {entries limit} {
+  if {[llength $entries] < 2 || [cluster_load $entries] <= $limit} {
     return [list $entries]
   }
   set xs {}; set ys {}
@@ -250,51 +280,8 @@ proc bisect {entries limit {minimum 3}} {
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $entries]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit $minimum] \
-                 [bisect [lrange $sorted $half end] $limit $minimum]]
-}
-
-# A branch longer than 350 um gets clkbuf_8 repeaters along its straight
-# line. The load estimate of a cluster undercounts a few far-apart entries,
-# whose nets reached 1.4 ns of slew at ss without them.
-set repeat_um    350.0
-set repeat_index 0
-
-proc connect_branch {iterm net from} {
-  global repeat_um repeat_index dbu
-  lassign [iterm_point $iterm] x y
-  lassign $from x0 y0
-  set length [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
-  set count [expr {int(ceil($length / $repeat_um)) - 1}]
-  for {set step 1} {$step <= $count} {incr step} {
-    set fraction [expr {$step / double($count + 1)}]
-    set point [list [expr {round($x0 + ($x - $x0) * $fraction)}] [expr {round($y0 + ($y - $y0) * $fraction)}]]
-    set repeater [place_buffer "clock_repeat_$repeat_index" $point]
-    incr repeat_index
-    [$repeater findITerm A] connect $net
-    set net [[$repeater findITerm X] getNet]
-  }
-  $iterm connect $net
-}
-
-# Drives each cluster from a new buffer at its centre, and returns the
-# buffers' inputs as the entries of the next level.
-proc drive_clusters {clusters prefix target} {
-  set next {}
-  set index 0
-  foreach cluster $clusters {
-    set buffer [place_buffer "${prefix}_$index" [cluster_centre $cluster] [cluster_load $cluster] $target]
-    set net [[$buffer findITerm X] getNet]
-    set from [iterm_point [$buffer findITerm X]]
-    foreach entry $cluster {
-      connect_branch [lindex $entry 3] $net $from
-    }
-    set input [$buffer findITerm A]
-    lassign [iterm_point $input] x y
-    lappend next [list $x $y [pin_cap $input] $input]
-    incr index
-  }
-  return $next
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [bisect [lrange $sorted $half end] $limit]]
 }
 
 proc entries_of {iterms} {
@@ -306,13 +293,22 @@ proc entries_of {iterms} {
   return $entries
 }
 
+proc register_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
 # ===========================================================================
 # Sinks of core_clk
 # ===========================================================================
 set root_net [$block findNet core_clk]
 set flops {}
-set direct_gates {}
-set wide_gates {}
+set gates {}
 set sram_pins {}
 set muxes {}
 foreach iterm [$root_net getITerms] {
@@ -322,17 +318,7 @@ foreach iterm [$root_net getITerms] {
   if {[[$inst getMaster] isBlock]} {
     lappend sram_pins $iterm
   } elseif {[regexp {__sdlclkp_} $master] && $pin eq "CLK"} {
-    set registers {}
-    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
-      if {[$load isInputSignal]} {
-        lappend registers $load
-      }
-    }
-    if {[cluster_load [entries_of [concat $registers [list $iterm]]]] <= $gate_cap_limit} {
-      lappend direct_gates $iterm
-    } else {
-      lappend wide_gates $iterm
-    }
+    lappend gates $iterm
   } elseif {[regexp {__s?e?df} $master] && $pin eq "CLK"} {
     lappend flops $iterm
   } elseif {[regexp {__mux2_} $master]} {
@@ -344,255 +330,625 @@ foreach iterm [$root_net getITerms] {
 foreach iterm [$root_net getITerms] {
   $iterm disconnect
 }
-puts [format "clock_tree: %d registers, %d gates driving directly, %d gates with leaf buffers, %d SRAM clock pins, %d muxes" \
-        [llength $flops] [llength $direct_gates] [llength $wide_gates] [llength $sram_pins] [llength $muxes]]
+puts [format "clock_tree: %d registers, %d clock gates, %d SRAM clock pins, %d muxes" \
+        [llength $flops] [llength $gates] [llength $sram_pins] [llength $muxes]]
 
 # ===========================================================================
-# Leaf level
+# Leaf drivers
 # ===========================================================================
-# Entries are kept by depth, the number of stages below their pin.
-set by_depth [dict create]
-dict set by_depth 1 [drive_clusters [bisect [entries_of $flops] $leaf_cap_limit 2] clock_leaf $leaf_target]
+# Each leaf driver's clock input is an entry for the taps.
+set leaf_inputs {}
 
-# A wide gate gets leaf buffers, and tree stages above them until its own
-# load is within 0.16 pF (0.90 ns). It then joins the level of that depth.
-# The test clock mux is treated as a wide gate.
-set gate_index 0
-foreach iterm [concat $wide_gates $muxes] {
-  set gate [$iterm getInst]
-  set output [$gate findITerm GCLK]
-  if {$output eq "NULL"} {
-    set output [$gate findITerm X]
+# Ungated registers
+set leaf_index 0
+foreach cluster [bisect [entries_of $flops] $leaf_cap_limit] {
+  set leaf [place_cell $leaf_master "clock_leaf_$leaf_index" [cluster_centre $cluster]]
+  set net [[cell_output $leaf] getNet]
+  foreach entry $cluster {
+    [lindex $entry 3] connect $net
   }
-  set gated_net [$output getNet]
-  set registers {}
-  foreach load [$gated_net getITerms] {
-    if {[$load isInputSignal]} {
-      lappend registers $load
-    }
-  }
-  foreach load $registers {
-    $load disconnect
-  }
-  set entries [drive_clusters [bisect [entries_of $registers] $leaf_cap_limit 2] clock_gate_${gate_index}_1 $leaf_target]
-  set depth 2
-  while {[llength $entries] > 3 && [cluster_load [concat $entries [entries_of [list $iterm]]]] > $gate_tree_limit} {
-    set entries [drive_clusters [bisect $entries $tree_cap_limit 4] clock_gate_${gate_index}_$depth $tree_target]
-    incr depth
-  }
-  # The gate moves to the middle of what it drives.
-  lassign [legal_point {*}[cluster_centre $entries]] x y
-  $gate setLocation $x $y
-  foreach entry $entries {
-    connect_branch [lindex $entry 3] $gated_net [list $x $y]
-  }
-  dict lappend by_depth $depth {*}[entries_of [list $iterm]]
-  incr gate_index
+  lappend leaf_inputs [$leaf findITerm A]
+  incr leaf_index
 }
 
-# Direct gates drive their registers themselves.
-dict lappend by_depth 1 {*}[entries_of $direct_gates]
+# A gate whose registers exceed its load limit is copied, one copy beside
+# each group of its registers. Every copy takes the same enable and test
+# enable, so the registers see the same gated clock.
+set clone_index 0
+foreach iterm $gates {
+  set gate [$iterm getInst]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set registers [register_loads $gated_net]
+  if {[llength $registers] == 0} {
+    lappend leaf_inputs $iterm
+    continue
+  }
+  set clusters [bisect [entries_of $registers] $gate_cap_limit]
+  lassign [legal_point {*}[cluster_centre [lindex $clusters 0]]] x y
+  $gate setLocation $x $y
+  foreach cluster [lrange $clusters 1 end] {
+    foreach entry $cluster {
+      [lindex $entry 3] disconnect
+    }
+    set clone_name "[$gate getName]_copy_$clone_index"
+    set clone [odb::dbInst_create $block [$db findMaster $gate_clone_name] $clone_name]
+    lassign [legal_point {*}[cluster_centre $cluster]] x y
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    foreach pin {GATE SCE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set clone_net [odb::dbNet_create $block "${clone_name}_gclk"]
+    $clone_net setSigType CLOCK
+    [$clone findITerm GCLK] connect $clone_net
+    foreach entry $cluster {
+      [lindex $entry 3] connect $clone_net
+    }
+    lappend leaf_inputs [$clone findITerm CLK]
+    incr clone_index
+  }
+  lappend leaf_inputs $iterm
+}
+puts "clock_tree: $leaf_index leaf buffers, $clone_index gate copies"
 
-# Each SRAM clock pin gets a buffer of its own right beside it.
+# Each SRAM clock pin gets a buffer beside it, sized to the leaves' delay.
 set sram_index 0
 foreach iterm $sram_pins {
   set pin_box [$iterm getBBox]
-  set pin_point [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-  set buffer [place_buffer "clock_sram_$sram_index" $pin_point [pin_cap $iterm] $leaf_target]
-  $iterm connect [[$buffer findITerm X] getNet]
-  dict lappend by_depth 1 {*}[entries_of [list [$buffer findITerm A]]]
+  set point [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+  set master [sized_buffer [expr {[pin_cap $iterm] + 0.005}] $leaf_target]
+  set buffer [place_cell $master "clock_sram_$sram_index" $point]
+  $iterm connect [[cell_output $buffer] getNet]
+  lappend leaf_inputs [$buffer findITerm A]
   incr sram_index
 }
 
 # ===========================================================================
-# Upper levels
+# Spines
 # ===========================================================================
-set deepest [tcl::mathfunc::max {*}[dict keys $by_depth]]
-set level 1
-set entries [dict get $by_depth 1]
-# An entry alone in its region goes up a level without a buffer; the
-# balance below makes up the stage.
-while {[llength $entries] > 1 || $level < $deepest} {
-  incr level
-  lassign [cluster_level $entries $tree_cap_limit] clusters carried
-  set entries [concat [drive_clusters $clusters clock_tree_$level $tree_target] $carried]
-  if {[dict exists $by_depth $level]} {
-    lappend entries {*}[dict get $by_depth $level]
+# A spine runs along each free band between macro rows, and along the free
+# part of a macro row wider than 400 um. Its centre is on the centre
+# column, and its 16 tap slots are the core width over 16 apart.
+set centre_x [expr {($core_x0 + $core_x1) / 2}]
+set slot_width [expr {($core_x1 - $core_x0) / 16.0}]
+
+set spines {}
+set band_bottom $core_y0
+foreach row $macro_rows {
+  lassign $row bottom top spans
+  lappend spines [list [expr {($band_bottom + $bottom) / 2}] $band_bottom $bottom $core_x0 $core_x1]
+  set edge $core_x0
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span left right
+    if {$left - $edge > 400 * $dbu} {
+      lappend spines [list [expr {($bottom + $top) / 2}] $bottom $top $edge $left]
+    }
+    set edge [expr {max($edge, $right)}]
   }
+  if {$core_x1 - $edge > 400 * $dbu} {
+    lappend spines [list [expr {($bottom + $top) / 2}] $bottom $top $edge $core_x1]
+  }
+  set band_bottom $top
+}
+lappend spines [list [expr {($band_bottom + $core_y1) / 2}] $band_bottom $core_y1 $core_x0 $core_x1]
+
+# A macro between a point and a spine at the same x
+proc crosses_macro {x y1 y2} {
+  global macro_boxes
+  set low [expr {min($y1, $y2)}]
+  set high [expr {max($y1, $y2)}]
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1b
+    if {$x > $x0 && $x < $x1 && $y0 < $high && $y1b > $low} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Each entry goes to the nearest spine that it reaches without crossing a
+# macro, and to the slot under it.
+proc spine_for {x y} {
+  global spines dbu
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach spine $spines {
+    lassign $spine spine_y bottom top left right
+    if {$x >= $left - 50 * $dbu && $x <= $right + 50 * $dbu} {
+      set distance [expr {abs($y - $spine_y) + ([crosses_macro $x $y $spine_y] ? 1e9 : 0)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    incr index
+  }
+  return $best
+}
+
+# A spine's slots are those whose middle lies in its free span, so that a
+# spine along part of a row has only whole branches.
+proc slot_for {spine x} {
+  global spines slot_width core_x0
+  lassign [lindex $spines $spine] spine_y bottom top left right
+  set first [expr {max(0, int(ceil(($left - $core_x0) / $slot_width - 0.5)))}]
+  set last  [expr {min(15, int(floor(($right - $core_x0) / $slot_width - 0.5)))}]
+  return [expr {max($first, min($last, int(($x - $core_x0) / $slot_width)))}]
+}
+
+# The test clock mux drives leaf buffers of its own and stands in the
+# tree where a tap would.
+set tap_drivers {}
+set tap_spine [dict create]
+set mux_index 0
+foreach iterm $muxes {
+  set mux [$iterm getInst]
+  set mux_net [[$mux findITerm X] getNet]
+  set registers [register_loads $mux_net]
+  foreach load $registers {
+    $load disconnect
+  }
+  set inputs {}
+  foreach cluster [bisect [entries_of $registers] $leaf_cap_limit] {
+    set leaf [place_cell $leaf_master "clock_mux_leaf_$mux_index" [cluster_centre $cluster]]
+    foreach entry $cluster {
+      [lindex $entry 3] connect [[cell_output $leaf] getNet]
+    }
+    [$leaf findITerm A] connect $mux_net
+    lappend inputs [$leaf findITerm A]
+    incr mux_index
+  }
+  lassign [legal_point {*}[cluster_centre [entries_of $inputs]]] x y
+  $mux setLocation $x $y
+  set spine [spine_for $x $y]
+  lappend tap_drivers [list $iterm $spine [slot_for $spine $x]]
+  dict set tap_spine [$mux getName] $spine
+}
+
+set slots [dict create]
+foreach entry [entries_of $leaf_inputs] {
+  lassign $entry x y
+  set spine [spine_for $x $y]
+  dict lappend slots "$spine [slot_for $spine $x]" $entry
+}
+
+# Tap buffers: one per slot, or more where the slot's load is over the
+# limit, each sized for the tap target.
+set tap_index 0
+dict for {key entries} $slots {
+  lassign $key spine slot
+  foreach cluster [bisect $entries $tap_cap_limit] {
+    set load [cluster_load $cluster]
+    set tap [place_cell [sized_buffer $load $tap_target] "clock_tap_$tap_index" [cluster_centre $cluster]]
+    foreach entry $cluster {
+      [lindex $entry 3] connect [[cell_output $tap] getNet]
+    }
+    lappend tap_drivers [list [$tap findITerm A] $spine $slot]
+    dict set tap_spine [$tap getName] $spine
+    incr tap_index
+  }
+}
+puts "clock_tree: $tap_index taps on [llength $spines] spines"
+
+# Tap drivers by spine and slot
+set spine_slots [dict create]
+foreach driver $tap_drivers {
+  lassign $driver iterm spine slot
+  lassign [iterm_point $iterm] x y
+  dict lappend spine_slots $spine [list $slot $iterm $x]
+}
+
+# The binary tree of one spine. A node at level L covers 2^L slots and
+# sits at their middle, inside the spine's free span.
+set node_index 0
+proc spine_node {spine level first entries} {
+  global slot_width core_x0 node_index trunk_master spines dbu
+  lassign [lindex $spines $spine] spine_y bottom top left right
+  set count [expr {1 << $level}]
+  set x [expr {round($core_x0 + ($first + $count / 2.0) * $slot_width)}]
+  set x [expr {max($left + 10 * $dbu, min($right - 10 * $dbu, $x))}]
+
+  # A node over two slots drives at most four taps, so a crowded pair of
+  # slots gets several inverters side by side.
+  if {$level == 1} {
+    set drivers {}
+    set taps [lsort -integer -index 2 $entries]
+    for {set start 0} {$start < [llength $taps]} {incr start 4} {
+      set group [lrange $taps $start [expr {$start + 3}]]
+      set inverter [place_cell $trunk_master "clock_spine_${spine}_$node_index" [list $x $spine_y]]
+      incr node_index
+      foreach entry $group {
+        [lindex $entry 1] connect [[cell_output $inverter] getNet]
+      }
+      lappend drivers $inverter
+    }
+    return $drivers
+  }
+
+  set inverter [place_cell $trunk_master "clock_spine_${spine}_$node_index" [list $x $spine_y]]
+  incr node_index
+  set net [[cell_output $inverter] getNet]
+  set half [expr {$count / 2}]
+  foreach start [list $first [expr {$first + $half}]] {
+    set part {}
+    foreach entry $entries {
+      if {[lindex $entry 0] >= $start && [lindex $entry 0] < $start + $half} {
+        lappend part $entry
+      }
+    }
+    if {[llength $part] > 0} {
+      foreach child [spine_node $spine [expr {$level - 1}] $start $part] {
+        [$child findITerm A] connect $net
+      }
+    }
+  }
+  return [list $inverter]
 }
 
 # ===========================================================================
-# Root
+# Trunk
 # ===========================================================================
-# The top buffer is driven from the pin through repeaters no more than
-# 700 um apart, a path that every sink shares.
-set top_input [lindex $entries 0 3]
+# The trunk climbs the centre column from the clock pin to the highest
+# spine with clkinv_8 repeaters evenly spaced, no more than 600 um apart.
+# Each spine's feed leaves the trunk net that passes its height.
 set pin_box [[lindex [$root_net getBTerms] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-lassign [iterm_point $top_input] top_x top_y
-set span [expr {(abs($top_x - $pin_x) + abs($top_y - $pin_y)) / double($dbu)}]
-set stages [expr {max(1, int(ceil($span / 700.0)))}]
-set driven $top_input
-for {set stage $stages} {$stage >= 1} {incr stage -1} {
-  set fraction [expr {($stage - 1) / double($stages)}]
-  set buffer [place_buffer "clock_root_$stage" \
-                [list [expr {round($pin_x + ($top_x - $pin_x) * $fraction)}] \
-                      [expr {round($pin_y + ($top_y - $pin_y) * $fraction)}]]]
-  $driven connect [[$buffer findITerm X] getNet]
-  set driven [$buffer findITerm A]
+set top_y 0
+dict for {spine entries} $spine_slots {
+  set top_y [expr {max($top_y, [lindex [lindex $spines $spine] 0])}]
 }
-$driven connect $root_net
+set steps [expr {max(1, int(ceil(($top_y - $pin_y) / double($dbu) / $trunk_step_um)))}]
+
+# A clkbuf_8 right at the pin takes the port's load off the trunk.
+set root [place_cell $pad_master clock_root [list $pin_x [expr {$pin_y + 5 * $dbu}]]]
+[$root findITerm A] connect $root_net
+set net [[cell_output $root] getNet]
+set trunk_heights {}
+set trunk_nets [list $net]
+for {set step 1} {$step <= $steps} {incr step} {
+  set y [expr {round($pin_y + ($top_y - $pin_y) * $step / double($steps))}]
+  set repeater [place_cell $trunk_master "clock_trunk_$step" [list $centre_x $y]]
+  [$repeater findITerm A] connect $net
+  set net [[cell_output $repeater] getNet]
+  lappend trunk_heights $y
+  lappend trunk_nets $net
+}
+
+# Trunk repeaters below a height
+proc repeaters_below {y} {
+  global trunk_heights
+  set count 0
+  foreach height $trunk_heights {
+    if {$height <= $y} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Each half of a spine hangs from a cell of its own at the centre column,
+# the split, then nodes over 8, 4 and 2 slots, three inverters. The split
+# is an inverter where the trunk below the spine has an even number of
+# them, and a clkbuf_8 where it has an odd number, so that every register
+# sees an even number of inversions.
+set spine_inputs {}
+dict for {spine entries} $spine_slots {
+  lassign [lindex $spines $spine] spine_y bottom top left right
+  set inputs {}
+  foreach half {0 8} side {-1 1} {
+    set part {}
+    foreach entry $entries {
+      if {[lindex $entry 0] >= $half && [lindex $entry 0] < $half + 8} {
+        lappend part $entry
+      }
+    }
+    if {[llength $part] == 0} {
+      continue
+    }
+    set x [expr {$centre_x + $side * 5 * $dbu}]
+    set x [expr {max($left + 10 * $dbu, min($right - 10 * $dbu, $x))}]
+    set split_master [expr {[repeaters_below $spine_y] % 2 ? $pad_master : $trunk_master}]
+    set split [place_cell $split_master "clock_split_${spine}_$half" [list $x $spine_y]]
+    foreach node [spine_node $spine 3 $half $part] {
+      [$node findITerm A] connect [[cell_output $split] getNet]
+    }
+    lappend inputs [$split findITerm A]
+  }
+  dict set spine_inputs $spine $inputs
+}
+
+# ===========================================================================
+# Feeds
+# ===========================================================================
+set feed_nets [dict create]
+dict for {spine inputs} $spine_inputs {
+  dict set feed_nets $spine [lindex $trunk_nets [repeaters_below [lindex [lindex $spines $spine] 0]]]
+}
+
+# Feed stages: the pads of each spine, in order from the trunk
+set feed_stages [dict create]
+set pad_index 0
+
+# Rebuilds one spine's feed with the given number of clkbuf_8 pads, laid
+# along the spine's channel, each the given distance in um from the one
+# before, so that the pads drive real wire like the rest of the trunk and
+# their delay tracks it from ss to ff.
+proc build_feed {spine pads spacing} {
+  global feed_nets feed_stages spine_inputs spines pad_index centre_x dbu pad_master
+  if {[dict exists $feed_stages $spine]} {
+    foreach inst [dict get $feed_stages $spine] {
+      set out [[cell_output $inst] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out
+    }
+  }
+  lassign [lindex $spines $spine] spine_y bottom top left right
+  set net [dict get $feed_nets $spine]
+  set stages {}
+  set kinds {}
+  for {set index 0} {$index < $pads} {incr index} {
+    lappend kinds $pad_master
+  }
+  set side 1
+  foreach master $kinds {
+    set x [expr {$centre_x + $side * round($spacing / 2.0 * $dbu)}]
+    set x [expr {max($left + 10 * $dbu, min($right - 10 * $dbu, $x))}]
+    set side [expr {-$side}]
+    set stage [place_cell $master "clock_feed_$pad_index" [list $x $spine_y]]
+    incr pad_index
+    [cell_input $stage] connect $net
+    set net [[cell_output $stage] getNet]
+    lappend stages $stage
+  }
+  foreach input [dict get $spine_inputs $spine] {
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $net
+  }
+  dict set feed_stages $spine $stages
+}
+
+set feed_delay [dict create]
+dict for {spine inputs} $spine_inputs {
+  dict set feed_delay $spine 0.0
+  build_feed $spine 0 0
+}
 
 # ===========================================================================
 # ts_clk
 # ===========================================================================
 # ts_clk reaches only the test clock mux. A buffer at its pin drives it.
 set ts_net [$block findNet ts_clk]
-set ts_loads {}
-foreach iterm [$ts_net getITerms] {
-  lappend ts_loads $iterm
-}
+set ts_loads [$ts_net getITerms]
 set ts_box [[lindex [$ts_net getBTerms] 0] getBBox]
-set buffer [place_buffer clock_ts_root [list [$ts_box xMax] [expr {([$ts_box yMin] + [$ts_box yMax]) / 2}]]]
+set buffer [place_cell sky130_fd_sc_hd__clkbuf_8 clock_ts_root [list [$ts_box xMax] [expr {([$ts_box yMin] + [$ts_box yMax]) / 2}]]]
 foreach iterm $ts_loads {
   $iterm disconnect
-  $iterm connect [[$buffer findITerm X] getNet]
+  $iterm connect [[cell_output $buffer] getNet]
 }
 [$buffer findITerm A] connect $ts_net
 
-puts [format "clock_tree: %d levels above the registers, %d root stages over %.0f um" \
-        $level $stages $span]
-
 # ===========================================================================
-# Skew balance
+# Balance
 # ===========================================================================
-# The stages differ in load, and the gates in drive, so the tree is timed
-# at ss, and every branch whose registers are early against its siblings
-# (by the middle of their arrival range) gets clkbuf_2 stages in front of
-# it. Eight passes, since a stage's delay is only estimated at first and
-# a branch is judged by the middle of its range.
-set pad_master [$db findMaster sky130_fd_sc_hd__clkbuf_2]
-set pad_delay  0.28
-set pad_index  0
-
-proc tree_driver {inst} {
-  return [regexp {__(clkbuf|sdlclkp|mux2)_} [[$inst getMaster] getName]]
-}
-
-proc driver_output {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc driver_input {inst} {
-  foreach name {A CLK A1} {
-    set iterm [$inst findITerm $name]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-# Arrival at ss of every clock pin in the tree, by instance and pin name
-proc clock_arrivals {} {
+# Timed at ss on placement estimates. Each spine's feed gets the delay that
+# brings the mean arrival of its registers to the latest spine's: pads of
+# 0.32 ns and more, set by their spacing. A spine within 0.16 ns gets none.
+# The taps of a spine are then resized toward the spine's mean.
+proc register_arrivals {} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set arrivals [dict create]
-  foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk0] \
-                      [get_pins -hierarchical */clk1] [get_pins clock_*/A] [get_pins -hierarchical */A1]] {
+  foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk0] [get_pins -hierarchical */clk1]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {__(sdlclkp|clkbuf|clkinv|mux2)_} [[$inst getMaster] getName]]} {
+      continue
+    }
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
       continue
     }
-    set iterm [sta::sta_to_db_pin $pin]
-    dict set arrivals "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $arrival
+    dict set arrivals $iterm $arrival
   }
   return $arrivals
 }
 
-# Earliest and latest register arrival below each driver, and its driver
-# children
-proc range_below {inst} {
-  global arrivals ranges children
-  set output [driver_output $inst]
-  set early 1e9
-  set late  0.0
-  set kids {}
-  foreach load [[$output getNet] getITerms] {
-    if {![$load isInputSignal]} {
+# The tap above a register: the first clock_tap_ or mux on its path
+proc tap_above {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match clock_tap_* [$driver getName]] || [regexp {__mux2_} [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[cell_input $driver] getNet]
+  }
+  return ""
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# A pad's delay at ss against the wire that it drives, in ns and um
+set pad_fixed   0.32
+set pad_per_um  0.00038
+
+proc pin_arrival {name} {
+  set pins [get_pins -quiet $name]
+  if {[llength $pins] == 0} {
+    return 0.0
+  }
+  set arrival [get_property [lindex $pins 0] arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+    return 0.0
+  }
+  return $arrival
+}
+
+# Delay from the trunk net to a spine's splits, as timed
+proc feed_delay {spine} {
+  global spine_inputs feed_nets
+  set split [[lindex [dict get $spine_inputs $spine] 0] getInst]
+  set start 0.0
+  foreach iterm [[dict get $feed_nets $spine] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set start [pin_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return [expr {[pin_arrival [$split getName]/A] - $start}]
+}
+
+# A tap that is early by more than 0.15 ns gets clkbuf_8 stages in front
+# of it, about 0.2 ns each plus 0.4 ns/mm of the wire that each drives,
+# and every tap is then resized toward the mean of all registers.
+set tap_pad_index 0
+proc pad_tap {tap count spacing} {
+  global pad_master tap_pad_index dbu
+  set input [cell_input $tap]
+  lassign [$tap getLocation] x y
+  set side 1
+  for {set index 0} {$index < $count} {incr index} {
+    set net [$input getNet]
+    set point [list [expr {$x + $side * round($spacing / 2.0 * $dbu)}] $y]
+    set side [expr {-$side}]
+    set pad [place_cell $pad_master "clock_pad_$tap_pad_index" $point]
+    incr tap_pad_index
+    $input disconnect
+    [$pad findITerm A] connect $net
+    $input connect [[cell_output $pad] getNet]
+  }
+}
+
+set baseline [dict create]
+for {set pass 1} {$pass <= 8} {incr pass} {
+  set arrivals [register_arrivals]
+  set by_tap [dict create]
+  set core_arrivals {}
+  dict for {iterm arrival} $arrivals {
+    set tap [tap_above $iterm]
+    if {$tap ne "" && [string match clock_tap_* [$tap getName]]} {
+      dict lappend by_tap $tap $arrival
+      lappend core_arrivals $arrival
+    }
+  }
+  set by_spine [dict create]
+  dict for {tap values} $by_tap {
+    dict lappend by_spine [dict get $tap_spine [$tap getName]] {*}$values
+  }
+  set summary {}
+  dict for {spine values} $by_spine {
+    lappend summary [format "%d:%.3f" $spine [mean $values]]
+  }
+  set overall [mean $core_arrivals]
+  puts [format "clock_tree: pass %d, registers from %.3f to %.3f ns, mean %.3f, spine means %s" $pass \
+          [tcl::mathfunc::min {*}$core_arrivals] [tcl::mathfunc::max {*}$core_arrivals] $overall $summary]
+  if {$pass == 8} {
+    break
+  }
+
+  # Feeds, in the first two passes, toward the latest spine of the first
+  if {$pass <= 2} {
+    if {$pass == 1} {
+      set latest 0.0
+      dict for {spine values} $by_spine {
+        set latest [expr {max($latest, [mean $values])}]
+        dict set baseline $spine [feed_delay $spine]
+      }
+    }
+    dict for {spine values} $by_spine {
+      set needed [expr {[feed_delay $spine] - [dict get $baseline $spine] + $latest - [mean $values]}]
+      if {$needed < $pad_fixed / 2} {
+        set pads 0
+        set spacing 0
+      } else {
+        set pads [expr {max(1, int(round($needed / 0.43)))}]
+        set spacing [expr {max(0.0, min(600.0, ($needed / $pads - $pad_fixed) / $pad_per_um))}]
+      }
+      build_feed $spine $pads $spacing
+      puts [format "clock_tree: spine %d feed %.3f ns, %d pads %.0f um apart" $spine $needed $pads $spacing]
+    }
+    continue
+  }
+
+  set padded 0
+  set resized 0
+  dict for {tap values} $by_tap {
+    set early [expr {$overall - [mean $values]}]
+    if {$pass <= 6 && $early > 0.15} {
+      set count [expr {max(1, int(round($early / 0.3)))}]
+      pad_tap $tap $count [expr {max(0.0, min(200.0, ($early / $count - 0.2) / 0.0004))}]
+      incr padded
       continue
     }
-    set load_inst [$load getInst]
-    if {[tree_driver $load_inst] && $load eq [driver_input $load_inst]} {
-      lassign [range_below $load_inst] first last
-      lappend kids $load_inst
-    } else {
-      set key "[$load_inst getName]/[[$load getMTerm] getName]"
-      if {![dict exists $arrivals $key]} {
-        continue
-      }
-      set first [dict get $arrivals $key]
-      set last $first
+    if {abs($early) < 0.04} {
+      continue
     }
-    set early [expr {min($early, $first)}]
-    set late  [expr {max($late, $last)}]
-  }
-  dict set ranges [$inst getName] [list $early $late]
-  dict set children [$inst getName] $kids
-  return [list $early $late]
-}
-
-proc middle {name} {
-  global ranges
-  lassign [dict get $ranges $name] early late
-  return [expr {($early + $late) / 2.0}]
-}
-
-proc pad_input {inst count} {
-  global block pad_master pad_index
-  set input [driver_input $inst]
-  set net [$input getNet]
-  lassign [$inst getLocation] x y
-  $input disconnect
-  for {set stage 0} {$stage < $count} {incr stage} {
-    set pad [odb::dbInst_create $block $pad_master "clock_pad_$pad_index"]
-    lassign [legal_point $x $y] px py
-    $pad setLocation $px $py
-    $pad setPlacementStatus PLACED
-    [$pad findITerm A] connect $net
-    set net [odb::dbNet_create $block "clock_pad_${pad_index}_clk"]
-    $net setSigType CLOCK
-    [$pad findITerm X] connect $net
-    incr pad_index
-  }
-  $input connect $net
-}
-
-set root_inst [[lindex [$root_net getITerms] 0] getInst]
-for {set pass 1} {$pass <= 8} {incr pass} {
-  set arrivals [clock_arrivals]
-  set ranges [dict create]
-  set children [dict create]
-  lassign [range_below $root_inst] early late
-  set pads 0
-  dict for {name kids} $children {
-    set target 0.0
-    foreach kid $kids {
-      set target [expr {max($target, [middle [$kid getName]])}]
+    set load [cluster_load [entries_of [register_loads [[cell_output $tap] getNet]]]]
+    set master [sized_buffer $load [expr {[model_delay [[$tap getMaster] getName] $load] + $early}]]
+    if {$master ne [[$tap getMaster] getName]} {
+      $tap swapMaster [$db findMaster $master]
+      incr resized
     }
-    foreach kid $kids {
-      set count [expr {int(round(($target - [middle [$kid getName]]) / $pad_delay))}]
-      if {$count > 0} {
-        pad_input $kid $count
-        incr pads $count
+  }
+  puts "clock_tree: pass $pass, $padded taps padded, $resized taps resized"
+
+  # Leaf drivers toward the same mean, from pass 4
+  if {$pass < 4} {
+    continue
+  }
+  set by_leaf [dict create]
+  dict for {iterm arrival} $arrivals {
+    set leaf ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set leaf [$candidate getInst]
       }
     }
+    if {$leaf ne ""} {
+      dict lappend by_leaf $leaf $arrival
+    }
   }
-  puts [format "clock_tree: balance pass %d, registers from %.3f to %.3f ns, %d pad stages" $pass $early $late $pads]
+  set resized 0
+  set padded 0
+  dict for {leaf values} $by_leaf {
+    set name [[$leaf getMaster] getName]
+    set kind [expr {[regexp {__sdlclkp_} $name] ? "gate" : "buffer"}]
+    set early [expr {$overall - [mean $values]}]
+    if {abs($early) < 0.03} {
+      continue
+    }
+    # A leaf early by more than a size step gets a pad of its own.
+    if {$pass <= 6 && $early > 0.15 && ![string match clock_pad_* [[[cell_input $leaf] getNet] getName]]} {
+      pad_tap $leaf 1 [expr {max(0.0, min(200.0, ($early - 0.2) / 0.0004))}]
+      incr padded
+      continue
+    }
+    set load [cluster_load [entries_of [register_loads [[cell_output $leaf] getNet]]]]
+    set delay [leaf_delay $kind $name $load]
+    if {$delay eq ""} {
+      continue
+    }
+    set size [leaf_size $kind $name $load [expr {$delay + $early}]]
+    if {$size ne $name} {
+      $leaf swapMaster [$db findMaster $size]
+      incr resized
+    }
+  }
+  puts "clock_tree: pass $pass, $padded leaf drivers padded, $resized resized"
 }
