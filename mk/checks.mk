@@ -139,7 +139,7 @@ check-clocks: check-database | $(CHECKS_DIR)
 	    spef=$(if $(SPEF),$(abspath $(SPEF))); \
 	    test -f $(CLOCK_PARASITICS)/$$corner.spef && spef=$(CURDIR)/$(CLOCK_PARASITICS)/$$corner.spef; \
 	    $(call check_logged,$(CHECKS_DIR)/clocks/$$mode.$$corner.log,$(CHECK_ENV) CLOCK_CHECK_ODB=$(abspath $(DB)) \
-	      CLOCK_CHECK_MODE=$$mode CLOCK_CHECK_CORNER=$$corner $${spef:+CLOCK_CHECK_SPEF=$$spef} \
+	      CLOCK_CHECK_MODE=$$mode CLOCK_CHECK_CORNER=$$corner CLOCK_CHECK_SPEF=$$spef \
 	      CLOCK_CHECK_REPORT=$(CURDIR)/$(CHECKS_DIR)/clocks/$$mode.$$corner.slew.rpt \
 	      $(CHECK_OPENROAD) scripts/clock_checks.tcl) | grep '^clock_checks' || status=1; \
 	  done; \
