@@ -9,8 +9,9 @@ Runs
 Each run that decided something has a record beside this table. Slack is at
 ss_100C_1v60 in the func mode, hold is the worse of ss_100C_1v60 and
 ff_n40C_1v95, and area is standard-cell area without taps and fill.
-runs/signoff.csv holds the main figures of run r10, written by
-`signoff run --record`, against which each later sign-off is compared.
+runs/signoff.csv holds the main figures of run r13, written by
+`signoff run --record` (build/signoff/r13rec), against which each later
+sign-off is compared.
 
 .. csv-table:: Table 1. Runs
    :header: "Run", "Stage reached", "WNS (ns)", "TNS (ns)", "Hold (ns)", "Overflow", "DRC", "Area (um2)", "Record"
@@ -24,3 +25,7 @@ runs/signoff.csv holds the main figures of run r10, written by
    "r09", "detailed route (stopped)", "+0.484 (estimate)", "0", "+0.013 (estimate)", "0", "not finished", "472,517 (global route)", "r07-r11-routing-and-signoff.rst"
    "r10", "GDS, full sign-off", "+0.306", "0", "-0.235", "0", "0", "500,620", "r07-r11-routing-and-signoff.rst"
    "r11", "ECO detailed route (stopped)", "+0.31 (before repair)", "0", "-0.23 (before repair)", "n/a", "3 shorts (router)", "not written", "r07-r11-routing-and-signoff.rst"
+   "r12", "global route", "not recorded", "not recorded", "not recorded", "0", "not routed", "not recorded", "r12-r13-clock-tree-and-closure.rst"
+   "r13a", "GDS, full sign-off", "+1.574", "0", "+0.115", "0", "0", "484,071", "r12-r13-clock-tree-and-closure.rst"
+   "r13", "GDS, full sign-off", "+0.852", "0", "+0.051", "0", "0", "494,971", "r12-r13-clock-tree-and-closure.rst"
+   "r13eco", "ECO detailed route (failed)", "+0.852 (before repair)", "0", "+0.051 (before repair)", "n/a", "2,472 (router)", "not written", "r12-r13-clock-tree-and-closure.rst"

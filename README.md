@@ -13,41 +13,46 @@ MAP message per channel on a 64-bit stream to the downstream framer. The
 block is one flat level, `appleby_maps`, on sky130_fd_sc_hd with a
 yield-approved cell subset and ten 512x32 SRAMs, at 80 MHz.
 
-![Routed layout, run r10](runs/r10/routed.png)
+![Routed layout, run r13](runs/r13/routed.png)
 
-Run r10 as routed: ten SRAMs in three bands, met1 to met4 signal routing and
+Run r13 as routed: ten SRAMs in three bands, met1 to met4 signal routing and
 the met5 supply straps.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure and the run that gave it. The design is **not signed off**:
-the last full sign-off (run r10, build/signoff/r10rec) ends SIGNOFF OPEN,
-because the misses marked below stand in signoff/pending with their figures.
+measured figure and the run that gave it, all from run r13 at commit
+f621363 (the flow scripts; later commits change records and checks only).
+The design is **not signed off**: the sign-off of r13 (build/signoff/r13rec)
+ends SIGNOFF OPEN, because the two misses marked below stand in
+signoff/pending with their figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk at ss_100C_1v60 | 12.5 ns, 375 ps setup uncertainty, 5%/10% derates | setup WNS +0.306 ns (func), +5.115 ns (shift), extracted | r10 |
-| Hold at ss and ff | 50 ps uncertainty, no miss | **missed**: -0.235 ns (ss), -0.187 ns (tt), -0.106 ns (ff) on 20 to 53 endpoints | r10 |
-| Shift mode at 20 MHz | setup and hold met | setup +5.115 ns; hold misses as in func | r10 |
+| core_clk at ss_100C_1v60 | 12.5 ns, 375 ps setup uncertainty, 5%/10% derates | setup WNS +0.852 ns (func), +6.227 ns (shift), extracted | r13 |
+| Hold at ss and ff | 50 ps uncertainty, no miss | met: +0.407 ns (ss), +0.136 ns (tt), +0.051 ns (ff), both modes | r13 |
+| Shift mode at 20 MHz | setup and hold met | met | r13 |
 | MAP set within 2,600 cycles of the trigger | 2,600 | 877 (heaviest reachable set) | bench test=workload |
-| Cells | about 36,000 (ceiling 72,000) | 35,491 at synthesis; 53,393 placed (diodes, tree, repair) | r10 |
-| Outline | 1.6:1 at 46% starting utilization | 3,339.6 x 2,086.24 um, 46.03% at floorplan, 49.8% routed | r10 |
-| Full scan | 8 chains, balanced to one flop | 8 chains of 1,035 to 1,036; scan shift simulation passes on the routed netlist | r10 |
-| Cells off the approved subset | 0 | 0 in the routed netlist and in the GDS | r10 |
-| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% lines, 99.26% branches, 30/30 and 20/20 | r10 |
-| Routing | met1 to met4, no violation | 0 overflow, 0 router and DRC violations, LVS clean | r10 |
-| Antennas | no violation | check_antennas clean | r10 |
-| Static IR drop | 3% per rail | 0.37% (6.7 mV), fed at the met5 strap ends only | r10 |
-| Slew and capacitance | Liberty and 0.75 ns (SDC) | **missed**: 705 pins over at ss (606 antenna diodes), 2 over capacitance | r10 |
-| Port registers near the mean clock arrival | within 0.5 ns | **missed**: 21 of 152 up to 0.81 ns away | r10 |
-| Clock insertion and skew (plan: about 2 ns, 0.3 ns) | own check | 9.59 to 12.04 ns at ss, spread 2.45 ns (flow extraction) | r10 |
-| SRAM input slew (review finding R-B2) | 0.04 ns in the typical view | 0.080 ns worst at ss, 0.039 ns at ff; pins listed under [[timing.macro_pin]] | r10 |
-| Power (tt, workload) | reported | 122.6 mW, 94.4 of it the SRAMs' own figure (estimate) | r10 |
+| Cells | about 36,000 (ceiling 72,000) | 35,491 at synthesis; 51,173 placed (4,807 antenna diodes, tree, repair) | r13 |
+| Outline | 1.6:1 at 46% starting utilization, at most 6,970,000 um2 | 3,339.6 x 2,086.24 um (6,967,207 um2), 49.7% routed | r13 |
+| Full scan | 8 chains, balanced to one flop | 8 chains of 1,035 to 1,036; shift simulation on the kit's models passes on the routed netlist | r13 |
+| Cells off the approved subset | 0 | 0 in the routed netlist and in the GDS | r13 |
+| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% lines, 99.26% branches, 100% and 100% | r13 |
+| Routing | met1 to met4, no violation | 0 overflow, 0 router and DRC violations, LVS clean | r13 |
+| Antennas | no violation | check_antennas clean | r13 |
+| Static IR drop | 3% per rail | 0.38% (6.8 mV), fed at the met5 strap ends only | r13 |
+| Slew and capacitance | Liberty and 0.75 ns (SDC) | **missed**: 220 pins over 0.75 ns at ss (worst 0.843 ns), none at tt or ff; capacitance met | r13 |
+| Port registers near the mean clock arrival | within 0.5 ns | met: worst 0.371 ns | r13 |
+| Clock insertion (specification, section 6.2) | at most 5.0 ns at ss | 3.915 to 4.672 ns (sign-off extraction, own check) | r13 |
+| Clock arrival spread (section 6.2) | at most 0.3 ns at ss and ff | **missed at ss**: 0.757 ns; 0.277 ns at ff | r13 |
+| Clock pin slew at tt | 150 ps | 136 ps | r13 |
+| SRAM input slew (review finding R-B2) | 0.04 ns in the typical view | 0.080 ns worst at ss, 0.038 ns at ff; pins listed under [[timing.macro_pin]] | r13 |
+| Power (tt, workload) | reported | 127.3 mW, 94.4 of it the SRAMs' own figure (estimate) | r13 |
 
-Figures come from `signoff run` on r10 (build/signoff/r10) and from the
-project's own checks on the same database. Every figure that rests on the
-SRAMs' typical-only view is an estimate.
+Figures come from `signoff run` on r13 (build/signoff/r13 and r13rec) and
+from the project's own checks on the same database. Every figure that rests
+on the SRAMs' typical-only view is an estimate. The run record is
+runs/r12-r13-clock-tree-and-closure.rst.
 
 ## Status
 
@@ -58,26 +63,34 @@ commit message. The node top's pin order of both streams is fixed with it
 (Appleby-MAPS Interface Specification, section 2.1, and flow/pin_order.tcl),
 and so is the die outline.
 
-The full flow reaches a routed GDS with no router, DRC, LVS or antenna
-violation, and the whole sign-off has run on it in both modes at all three
-corners (r10: 27 checks pass, 3 are not applicable, and slack, clocks and
-electrical fail). Open, each with its
-figure in signoff/pending: hold after extraction, slew and capacitance
-(mostly antenna diodes on long nets), one scan output without a port
-buffer, and the spread of the port registers' clock arrival. The ECO stage
-(`make eco`) repairs hold, slew and capacitance on the sign-off extraction,
-but its detailed route did not converge in trial r11 (3 shorts after an
-hour), so no ECO result has been signed off. runs/signoff.csv holds r10's
-figures.
+Closed since run r10: hold after extraction, capacitance, the scan output
+port buffer and the port-register clock spread, all by the new core_clk
+tree (Block Specification, section 6.2), the flow's wire parasitics fitted
+to the sign-off extraction, and the read capture and port buffers placed
+by script. Open, each with its figure in signoff/pending:
+
+- Slew at ss, 220 pins over 0.75 ns, about half of them antenna diodes.
+  The ECO stage (`make eco`) repairs them on estimates, and it routed to
+  zero violations on r10, but on r13 its detailed route stopped at 2,472
+  violations after a pin-access failure, so no ECO result exists for r13.
+- The core_clk arrival spread at ss, 0.757 ns against the specification's
+  0.3 ns, measured by the project's clock check. It lies between taps that
+  were balanced on placement estimates.
+
+Three attempts stand behind each open item: for slew, the ECO of r10 (r11),
+the long-net and fanout splits in the flow (r13a, r13) and the ECO of r13;
+for the spread, r12, r13a and r13. The release section below lists what
+was not run.
 
 `make signoff` rebuilds every stage to GDS, runs the sign-off command and
 then the own checks (cell check on netlist and GDS, scan shift, four-state
 simulation, SRAM pin slew, clock tree and their selftests), and fails at the
-end if any of them failed. It has not been timed in one piece. Its parts, on
-six to eight pinned threads: synthesis and floorplan about 1 minute,
-placement 9, clock tree 1.5, global route 6, detailed route 24, finish 2.5
-(run r10); the sign-off command 24 minutes, most of it the DRC deck on two
-threads; the own checks about 8 minutes.
+end if any of them failed. The ECO stage is not part of it, since it did not
+complete on r13. It has not been run in one piece. r13's parts, on eight
+pinned threads: synthesis and floorplan about 1 minute, placement 15, clock
+tree 2, global route 4.5, detailed route 24.5, report 3; the sign-off command
+29 minutes, most of it the DRC deck; the own checks about 12 minutes, about
+90 minutes in all.
 
 ## Layout of the repository
 
@@ -97,7 +110,7 @@ threads; the own checks about 8 minutes.
 ## Tools
 
 The build needs the tools of the machine image: Yosys (with read_slang),
-Verilator, OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout,
+Verilator, Icarus Verilog, OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout,
 the sky130A kit in `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros), Python
 3 with NumPy, and the project's sign-off command **`signoff`**, which is
 the only sign-off. Only `SIGNOFF PASS` from it is signed off.
