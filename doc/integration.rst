@@ -18,24 +18,31 @@ Specification, and its clocks, budgets and floorplan in the Appleby-MAPS
 Block Specification.
 
 The block is not signed off. The views below come from the routed database
-of run r10, whose sign-off ends open with hold misses inside the block at
-every corner (worst -0.235 ns at ss_100C_1v60), slew and capacitance misses
-and the spread of the port registers' clock arrival, each listed with its
-figure in signoff/pending. A model-based timing run at the top does not see
-the internal hold misses.
+of run r13, whose sign-off ends open on two misses, each listed with its
+figure in signoff/pending. At ss_100C_1v60, 220 pins are over the slew limit
+of 0.75 ns (worst 0.843 ns), and about half of them are antenna diode pins.
+The project's clock check finds a core_clk arrival spread of 0.757 ns at
+ss_100C_1v60 against the specification's target of 0.3 ns. Setup and hold
+are met in both modes at every corner, with a worst hold slack of +0.407 ns
+at ss_100C_1v60, +0.136 ns at tt_025C_1v80 and +0.051 ns at ff_n40C_1v95.
+Capacitance, the port buffers and the skew at the port registers (worst
+0.371 ns) are met as well.
 
-Every figure in these notes names its run. Figures marked r10 are refreshed
-from build/views/appleby_maps_timing.txt, which ``make views`` writes, and
-from the sign-off report of the same database.
+Every figure in these notes names its run. The figures of run r13 come from
+build/views/appleby_maps_timing.txt and the logs that ``make views`` writes,
+from the sign-off report of the same database and from the project's clock
+check. The few figures that those sources do not give are still those of
+run r10, and the text says so where they appear.
 
 2 Hand-off views
 ================
 
 ``make views RESULTS=<results folder>`` writes the views of the routed
 database <results folder>/6_final.odb into build/views/ and fails if any of
-them cannot be built or fails its check. It runs on two pinned cores in
-5 to 7 minutes (run r10). Table 1 lists the views and the check that each
-passes before the target ends.
+them cannot be built or fails its check. It runs on two pinned cores. Its
+run time was not logged for run r13, and the build for run r10 took 5 to 7
+minutes. Table 1 lists the views and the check that each passes before the
+target ends.
 
 .. table:: Table 1. Hand-off views
 
@@ -70,13 +77,13 @@ passes before the target ends.
    =================================  ==========================================  ==========================================
 
 The netlists leave out the fill and tap cells, which have neither a signal
-pin nor a device, and keep the 5,146 antenna diodes (run r10). The
+pin nor a device, and keep the 4,807 antenna diodes (run r13). The
 parasitics are extracted by the same tool, rules and settings as the
 sign-off's: OpenRCX with the PDK's rules.openrcx.sky130A.{max,nom,min}.calibre
 and the PDK's contact resistances for mcon and via to via4, in place of the
-flow's estimates that the database carries. In run r10 they equal the
-sign-off's own extraction line for line but for the hierarchy divider, which
-is kept at ``/``. Each corner takes the RC corner that the sign-off pairs
+flow's estimates that the database carries. In run r13 they equal the
+sign-off's own extraction line for line but for the date and the hierarchy
+divider, which is kept at ``/``. Each corner takes the RC corner that the sign-off pairs
 with it: ss_100C_1v60 with max, tt_025C_1v80 with nom and ff_n40C_1v95 with
 min. The SRAMs' timing view is typical only and serves at every corner.
 
@@ -84,21 +91,26 @@ The constraints are the project's SDC for each mode, evaluated on the routed
 database with all three corners loaded and written out, so that the sign-off procedures
 they source and its reference register become plain constraints. The port
 budgets count from the register clock pin nearest the mean core_clk arrival
-at every corner (u_emitter/upper_row_q[11] in run r10). The sign-off picks
-that register per corner, so its tt_025C_1v80 setup slack in func is
-+3.474 ns against +3.492 ns with the view SDC, and in shift its setup slack
-differs by up to 0.022 ns at each corner (run r10). The other slacks
-agree.
+at every corner. In run r13 this is gen_slice[1].u_slice/region1_length_q[5]
+in func and gen_slice[13].u_slice/gen_stage[0].word_q[0] in shift. The
+sign-off picks that register per corner, so in run r13 its setup slack
+differs from that with the view SDC by up to 0.7 ps (func at tt_025C_1v80,
++3.6319 ns against +3.6312 ns, and shift at ss_100C_1v60 and ff_n40C_1v95).
+The other setup slacks agree to 0.1 ps, and the hold slacks agree.
 
 3 Pins
 ======
 
-The die outline is 3,339.6 um by 2,086.24 um. Table 2 gives each group of
-pins with its edge, layer and order. Every signal pin is 2 um deep from the
-edge. The pin order of both streams is the node top's, fixed at RTL freeze
-(Appleby-MAPS Interface Specification, section 2.1).
+The die outline is 3,339.6 um by 2,086.24 um (run r13). Table 2 gives each
+group of pins with its edge, layer and order. Every signal pin is 2 um deep
+from the edge. The pin order of both streams is the node top's, fixed at RTL freeze
+(Appleby-MAPS Interface Specification, section 2.1). The positions in
+Table 2 were measured on run r10 and have not been measured again on run
+r13. The abstract of run r13 passes the check of Table 1 on the edges,
+layers and order of its 190 signal pins, and its IR analysis feeds 150 VDD
+and 152 VSS points, two at each strap of Table 2.
 
-.. table:: Table 2. Pins (run r10)
+.. table:: Table 2. Pins (positions from run r10)
 
    ===================  =====  =====  =======================================================  =====================
    Group                Edge   Layer  Order                                                    Position (um)
@@ -162,18 +174,26 @@ max_clock_tree_path) and as the block's sign-off timing sees it with 5%
 derates and the clkbuf_8 driver. The mean is the arrival at the registers
 next to the ports, from which the port budgets count.
 
-.. table:: Table 4. Clock insertion in ns, rising edge (run r10)
+.. table:: Table 4. Clock insertion in ns, rising edge (run r13)
 
    ============  ========  ===============  ==============  ======================
    Corner        Clock     Model, min/max   Block, min/max  Mean at port registers
    ============  ========  ===============  ==============  ======================
-   ss_100C_1v60  core_clk  9.374 / 11.539   8.942 / 12.157  10.225
-   tt_025C_1v80  core_clk  5.146 / 6.316    4.908 / 6.654   5.584
-   ff_n40C_1v95  core_clk  3.320 / 4.006    3.167 / 4.221   3.594
-   ss_100C_1v60  ts_clk    1.572 / 1.630    1.531 / 1.754   1.643
-   tt_025C_1v80  ts_clk    0.853 / 0.891    0.831 / 0.958   0.894
-   ff_n40C_1v95  ts_clk    0.543 / 0.570    0.529 / 0.613   0.571
+   ss_100C_1v60  core_clk  3.688 / 4.409    3.542 / 4.672   4.101
+   tt_025C_1v80  core_clk  2.044 / 2.451    1.961 / 2.596   2.276
+   ff_n40C_1v95  core_clk  1.337 / 1.601    1.283 / 1.695   1.487
+   ss_100C_1v60  ts_clk    1.449 / 1.460    1.415 / 1.575   1.495
+   tt_025C_1v80  ts_clk    0.789 / 0.795    0.770 / 0.857   0.814
+   ff_n40C_1v95  ts_clk    0.505 / 0.509    0.493 / 0.549   0.521
    ============  ========  ===============  ==============  ======================
+
+The project's clock check times core_clk to every register and SRAM clock pin
+in func. In run r13 the arrival lies between 3.915 and 4.672 ns at
+ss_100C_1v60, 2.167 and 2.596 ns at tt_025C_1v80 and 1.418 and 1.695 ns at
+ff_n40C_1v95, a spread of 0.757, 0.428 and 0.277 ns. The specification's
+targets are an insertion of at most 5.0 ns at ss_100C_1v60 and a spread of
+at most 0.3 ns at ss_100C_1v60 and ff_n40C_1v95, so the spread at
+ss_100C_1v60 is a miss.
 
 5 Timing model
 ==============
@@ -193,43 +213,50 @@ block's pin the data must arrive, and hold how long after it the data must
 stay, both without uncertainty. Clock-to-output counts from the same edge at
 20 fF. Each figure is the worst of its group.
 
-.. table:: Table 5. Model against block in func, ns (run r10)
+.. table:: Table 5. Model against block in func, ns (run r13)
 
    ==========  ===============  ================  ================  ================
    Ports       Figure           ss_100C_1v60      tt_025C_1v80      ff_n40C_1v95
                                 model / block     model / block     model / block
    ==========  ===============  ================  ================  ================
-   req_valid,  setup            -6.935 / -6.263   -4.018 / -3.659   -2.582 / -2.349
-   req_data    hold             8.431 / 8.991     4.686 / 4.992     3.006 / 3.206
-   map_ready   setup            -6.054 / -5.338   -3.202 / -2.812   -2.233 / -1.982
-               hold             7.783 / 8.389     4.303 / 4.637     2.752 / 2.949
-   ts_time,    setup (ts_clk)   1.956 / 2.196     0.945 / 1.078     0.600 / 0.686
-   ts_build    hold (ts_clk)    -0.414 / -0.247   -0.225 / -0.134   -0.162 / -0.103
-   map_valid,  clock-to-output  12.389 / 13.050   6.588 / 6.940     4.233 / 4.459
+   req_valid,  setup            -1.141 / -0.792   -0.723 / -0.531   -0.488 / -0.362
+   req_data    hold             3.116 / 3.260     1.763 / 1.849     1.160 / 1.200
+   map_ready   setup            0.435 / 0.843     0.282 / 0.503     0.011 / 0.154
+               hold             2.325 / 2.570     1.339 / 1.476     0.865 / 0.953
+   ts_time,    setup (ts_clk)   1.052 / 1.292     0.511 / 0.639     0.316 / 0.393
+   ts_build    hold (ts_clk)    0.478 / 0.466     0.275 / 0.245     0.182 / 0.151
+   map_valid,  clock-to-output  6.670 / 7.046     3.494 / 3.691     2.233 / 2.359
    map_data,   max
-   map_kind,   clock-to-output  10.852 / 10.347   5.900 / 5.625     3.804 / 3.627
+   map_kind,   clock-to-output  4.869 / 4.669     2.662 / 2.552     1.736 / 1.665
    map_last    min
-   req_ready   clock-to-output  12.237 / 12.890   6.642 / 6.995     4.289 / 4.517
+   req_ready   clock-to-output  5.461 / 5.777     2.966 / 3.136     1.904 / 2.014
                max
-               clock-to-output  12.204 / 11.631   6.599 / 6.289     4.262 / 4.061
+               clock-to-output  5.451 / 5.218     2.929 / 2.803     1.887 / 1.806
                min
    ==========  ===============  ================  ================  ================
 
-The model is the more optimistic in every figure, by 0.17 to 0.72 ns at
-ss_100C_1v60, 0.09 to 0.39 ns at tt_025C_1v80 and 0.06 to 0.25 ns at
-ff_n40C_1v95. All but at most 0.05 ns of it is the 5% derate early and late,
-applied in the block's timing over the clock insertion and the path and set
-aside by the model writer. The rest is the port drivers of the sign-off's SDC
-(buf_2 at the data inputs, clkbuf_8 at core_clk), which the model leaves to
-the top. Timed without derates and drivers, the block gives the model's
-figures to within 0.1 ps for setup and hold, 0.6 ps for clock-to-output at
-the stream ports and 7.8 ps at scan_out, which ``make views`` checks. The shift models agree with the block in the same way.
+In run r13 the model is the more optimistic in every figure but the hold of
+the timestamp inputs, by 0.14 to 0.41 ns at ss_100C_1v60, 0.09 to 0.22 ns at
+tt_025C_1v80 and 0.04 to 0.14 ns at ff_n40C_1v95. For the timestamp hold it
+is the more pessimistic, by 0.013, 0.030 and 0.031 ns. The difference has two
+parts, which appleby_maps_timing.txt lists for every figure. The 5% derate
+early and late, applied in the block's timing over the clock insertion and
+the path and set aside by the model writer, accounts for 0.11 to 0.36 ns at
+ss_100C_1v60. The port drivers of the sign-off's SDC (buf_2 at the data
+inputs, clkbuf_8 at the clocks), which the model leaves to the top, move the
+block's figures by -0.125 to +0.064 ns at ss_100C_1v60. At the hold checks
+the buf_2 delays the data by more than the clkbuf_8 delays the clock, so the
+drivers lower the block's hold figure. At the timestamp inputs they lower it
+by more than the derate raises it. Timed without derates and drivers, the
+block gives the model's figures to within 0.1 ps for setup and hold, 5.5 ps
+for clock-to-output at the stream ports and 3.3 ps at scan_out (run r13),
+which ``make views`` checks. The shift models agree with the block in the same way.
 
 At the top, a 5% cell derate on the model's arcs restores the block's
-clock-to-output (12.389 x 1.05 = 13.01 ns against 13.05 ns at ss). It does
-not restore setup and hold, which are checks: a top timed with the models
-must add the difference of Table 5 to the model's setup and hold, or take the
-block's figures. Sign-off of the top times the block flat with the netlist,
+clock-to-output but for the clkbuf_8 driver (6.670 x 1.05 = 7.00 ns against
+7.05 ns at ss_100C_1v60, run r13). It does not restore setup and hold,
+which are checks: a top timed with the models must add the difference of
+Table 5 to the model's setup and hold, or take the block's figures. Sign-off of the top times the block flat with the netlist,
 the SPEF and the view SDC.
 
 With an ideal clock at the block's pin, OpenSTA takes the pin's latency as
@@ -246,8 +273,8 @@ section 2.2, counted from the mean clock arrival at the block's port
 registers (Table 4). The top's tree must deliver core_clk to the block's pin
 about one insertion earlier than to its own registers on the streams. With
 the pin so balanced the hold figures of Table 5 fall below the mean arrival
-at every corner (8.991 - 10.225 = -1.234 ns for the request stream at ss),
-so a top path of zero delay meets hold.
+at every corner (3.260 - 4.101 = -0.841 ns for the request stream at
+ss_100C_1v60, run r13), so a top path of zero delay meets hold.
 
 map_ready is not registered at its pin and drives the enables of the MAP
 output register directly. The framer's ready register therefore starts a
@@ -276,17 +303,17 @@ for VSS). Table 6 gives its result against the limit of 3% per rail, which is
 this level's share of the chip's drop. The drop in the top's grid up to the
 block's edges adds to it and must fit in the top's own share.
 
-.. table:: Table 6. Static IR drop at tt_025C_1v80 on the workload (run r10)
+.. table:: Table 6. Static IR drop at tt_025C_1v80 on the workload (run r13)
 
    ======  =====================  ================  ==============================================
    Rail    Drop                   Limit             Worst point
    ======  =====================  ================  ==============================================
-   VDD     6.72 mV (0.373%)       54 mV (3%)        map store 1 macro, (1,269.37, 971.53) um
-   VSS     6.51 mV (0.362%)       54 mV (3%)        map store 1 macro, (1,269.37, 971.53) um
+   VDD     6.84 mV (0.380%)       54 mV (3%)        map store 1 macro, (1,269.37, 971.53) um
+   VSS     6.63 mV (0.368%)       54 mV (3%)        map store 1 macro, (1,269.37, 971.53) um
    ======  =====================  ================  ==============================================
 
 The power on the workload run of the testbench at tt_025C_1v80, mode func,
-is 122.6 mW (run r10). Of it 94.4 mW is the SRAMs' own figure, 15.3 mW the
+is 127.3 mW (run r13). Of it 94.4 mW is the SRAMs' own figure, 20.1 mW the
 clock network and 0.18 mW leakage. The activity comes from a simulation
 without cell delays, so glitch power is left out.
 
@@ -314,8 +341,9 @@ core_clk. Table 7 gives the test settings.
    capture    1          0        core_clk, which also clocks the timestamp registers
    =========  =========  =======  ===================================================
 
-The chains hold 1,035 or 1,036 flops each (run r10). The SRAMs are not
-scanned, and the clock gates pass the clock while scan_en is high. In the RTL
+The chains hold 1,035 or 1,036 flops each in run r13 (8,283 in all), as the
+project's scan shift simulation of the routed netlist reports. The SRAMs
+are not scanned, and the clock gates pass the clock while scan_en is high. In the RTL
 scan_out is tied low, so that only the routed netlist drives it. A top-level
 simulation on the block's RTL therefore cannot shift the chains.
 
@@ -328,7 +356,8 @@ are estimates:
 
 - setup and hold slack of every path into or out of an SRAM inside the block
 - the slew at the SRAMs' address, mask and select pins
-- the SRAMs' share of the power (94.4 mW of 122.6 mW) and so the IR drop
+- the SRAMs' share of the power (94.4 mW of 127.3 mW in run r13) and so the
+  IR drop
 
 The port figures of Table 5 and the clock insertion of Table 4 do not pass
 through an SRAM, because every stream port is registered next to its pin.
@@ -341,7 +370,7 @@ The views do not replace the following runs at the top:
 - timing with the top's own clock tree, at the slow and fast corners, with
   the block flat (netlist, SPEF and view SDC) for sign-off
 - hold on the stream ports once the top's tree is built, since the block's
-  hold figures are nearly one insertion long and are met only with the
+  hold figures are most of one insertion long and are met only with the
   block's pin balanced
 - DRC and LVS on the merged GDS, with the netlist with supply pins
 - antenna checks on the nets into the block's pins, on the merged layout,
