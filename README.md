@@ -79,8 +79,8 @@ by script. Open, each with its figure in signoff/pending:
 
 Three attempts stand behind each open item: for slew, the ECO of r10 (r11),
 the long-net and fanout splits in the flow (r13a, r13) and the ECO of r13;
-for the spread, r12, r13a and r13. The release section below lists what
-was not run.
+for the spread, r12, r13a and r13. Section Release 1.0 lists what was
+not run.
 
 `make signoff` rebuilds every stage to GDS, runs the sign-off command and
 then the own checks (cell check on netlist and GDS, scan shift, four-state
@@ -91,6 +91,33 @@ pinned threads: synthesis and floorplan about 1 minute, placement 15, clock
 tree 2, global route 4.5, detailed route 24.5, report 3; the sign-off command
 29 minutes, most of it the DRC deck; the own checks about 12 minutes, about
 90 minutes in all.
+
+## Release 1.0
+
+Release 1.0 is the routed database of run r13, built from synthesis by the
+flow scripts of commit f621363 on eight pinned threads; the records and
+views from it landed in the commits after. It is **not signed off**.
+
+| Run | Command | Verdict | Wall time |
+|---|---|---|---|
+| r13rec | `signoff run signoff/appleby_maps.toml --record` | SIGNOFF OPEN: 29 checks pass, electrical open (on the pending list) | about 29 min, 8 threads |
+| release | `signoff run signoff/appleby_maps.toml --release` | SIGNOFF FAIL: 30 checks pass, electrical fails, since a release allows nothing open | 32 min, 8 threads |
+| own checks | `make -k signoff-own` | cell check, scan shift, four-state, SRAM pin slew and every selftest pass; the clock check fails on the spread at ss | about 12 min, 4 threads |
+| views | `make views FLOW_VARIANT=r13` | every view built and checked | about 7 min, 3 cores |
+
+Open rows of signoff/pending, each with its figure:
+
+- `appleby_maps:electrical:slew/*`: 220 pins over 0.75 ns at ss (worst
+  0.843 ns), none at tt or ff.
+- `clock_spread` (project clock check): 0.757 ns at ss against 0.3 ns;
+  0.277 ns at ff meets it.
+
+Not run: `make signoff` from a clean checkout in one piece (r13 ran stage
+by stage with the committed scripts: flow about 55 minutes, sign-off 29,
+own checks 12); the ECO stage on r13, which failed in detailed route; a
+second clock balance on the extraction. CI (`make ci` in a clean clone with
+an empty HOME) passed 8 of 8 steps in 25.8 minutes, over its 20-minute aim,
+most of it global placement.
 
 ## Layout of the repository
 
