@@ -158,7 +158,20 @@ passes, so the stage failed with no database::
 
 The slew misses therefore stand in signoff/pending with r13's figure.
 
-6 Not run or not met
+6 Release run
+=============
+
+The release bars were run on r13 (`signoff run --release`, build/signoff/
+release, 32 minutes on eight threads). All 30 applicable checks but
+electrical pass, and the verdict is SIGNOFF FAIL, because a release allows
+no open item::
+
+   SIGNOFF FAIL appleby_maps (not signed off): 30 passed; failed: electrical; not applicable: frozen, levels, faults
+
+CI (make ci in a clean clone, empty HOME) passed 8 of 8 steps in 25.8
+minutes.
+
+7 Not run or not met
 ====================
 
 - The clock spread target at ss (0.757 ns against 0.3 ns) is missed and
