@@ -52,19 +52,37 @@ signoff-function:
 signoff-early:
 	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out $(SIGNOFF_DIR)/early -j $(NUM_CORES)
 
-# The whole sign-off: every stage to GDS, the command, then the project's
-# own checks on the final layout. It takes hours, so it is not part of CI.
-FINAL_DB  = $(RESULTS)/6_final.odb
+# The whole sign-off: every stage to GDS, two rounds of the ECO stage on
+# the flow's result, the command, then the project's own checks on the
+# final layout. It takes hours, so it is not part of CI. The second ECO
+# round repairs what the first round's new nets show once extracted (run
+# r13eco2: 5 pins over the slew limit, all on nets that the first round
+# had timed on estimates). The final block is in the results folder
+# FINAL_VARIANT.
+FINAL_VARIANT ?= eco
+ECO_FIRST     := eco_1
+FINAL_DB       = $(RESULTS)/6_final.odb
 
-.PHONY: signoff signoff-run signoff-own
+.PHONY: signoff signoff-eco signoff-run signoff-own
 
-# A failing step does not stop the later ones; the target fails at the end.
+# A failing check does not stop the later ones; the target fails at the end.
+# The chain report and the placed database of the own checks are the flow's.
 signoff: kit
 	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory signoff-eco
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory -k signoff-own || status=1; \
+	$(MAKE) --no-print-directory signoff-run FLOW_VARIANT=$(FINAL_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory -k signoff-own FLOW_VARIANT=$(FINAL_VARIANT) \
+	  SCAN_CHAINS=$(REPORTS)/scan_chains.txt CLOCK_NO_TREE_DB=$(RESULTS)/3_5_place_dp.odb || status=1; \
 	exit $$status
+
+signoff-eco: kit
+	$(MAKE) --no-print-directory eco-parasitics ECO_FROM=$(FLOW_VARIANT) ECO_EXTRACTION=$(BUILD)/eco_extraction/$(FLOW_VARIANT)
+	$(MAKE) --no-print-directory eco ECO_FROM=$(FLOW_VARIANT) ECO_VARIANT=$(ECO_FIRST) \
+	  ECO_PARASITICS=$(BUILD)/eco_extraction/$(FLOW_VARIANT)
+	$(MAKE) --no-print-directory eco-parasitics ECO_FROM=$(ECO_FIRST) ECO_EXTRACTION=$(BUILD)/eco_extraction/$(ECO_FIRST)
+	$(MAKE) --no-print-directory eco ECO_FROM=$(ECO_FIRST) ECO_VARIANT=$(FINAL_VARIANT) \
+	  ECO_PARASITICS=$(BUILD)/eco_extraction/$(ECO_FIRST)
 
 signoff-run: supply-points
 	$(SIGNOFF) --out $(SIGNOFF_DIR)/appleby_maps -j $(NUM_CORES)
@@ -90,14 +108,36 @@ own-clocks:
 own-selftest:
 	$(MAKE) --no-print-directory checks-selftest DB=$(FINAL_DB)
 
-# The test command of the README, run by CI on a clean checkout
-CI_STEPS := kit signoff-function bench model-check model-cases ci-place selftest signoff-early
+# The test command of the README, run by CI on a clean checkout. The
+# function steps run on CI_CPUS beside the layout steps, whose flow is
+# pinned to FLOW_CPUS, since global placement keeps fewer than two cores
+# busy. Their logs are shown once both halves have ended.
+CI_FUNCTION := signoff-function bench model-check model-cases
+CI_LAYOUT   := ci-place selftest signoff-early
+CI_CPUS     ?= 0-6
+CI_DIR      := $(BUILD)/ci
 
-ci:
-	@for step in $(CI_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || { echo "ci: step $$step failed"; exit 1; }; \
-	done
-	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+ci: kit
+	@mkdir -p $(CI_DIR) && rm -f $(CI_DIR)/*
+	@( for step in $(CI_FUNCTION); do \
+	    if taskset -c $(CI_CPUS) $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; \
+	    then touch $(CI_DIR)/$$step.passed; else touch $(CI_DIR)/$$step.failed; break; fi; \
+	  done ) & function=$$!; \
+	for step in $(CI_LAYOUT); do \
+	  if $(MAKE) --no-print-directory $$step; \
+	  then touch $(CI_DIR)/$$step.passed; else touch $(CI_DIR)/$$step.failed; break; fi; \
+	done; \
+	wait $$function; \
+	for step in $(CI_FUNCTION); do \
+	  test -f $(CI_DIR)/$$step.log && { echo "ci: log of $$step"; cat $(CI_DIR)/$$step.log; }; \
+	done; \
+	passed=0; failed=0; \
+	for step in kit $(CI_FUNCTION) $(CI_LAYOUT); do \
+	  if [ $$step = kit ] || [ -f $(CI_DIR)/$$step.passed ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: step $$step failed or did not run"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # ---------------------------------------------------------------------------
 # Restricted view

@@ -2,9 +2,9 @@
 # eco.tcl : slew, capacitance and hold repair on the routed block
 # ---------------------------------------------------------------------------
 # Reads the routed database with the sign-off extraction of both corners,
-# repairs what that timing shows, and routes again only the nets whose pins
-# changed. The result is written as the 6_1_fill stage of another results
-# folder, where the flow's own report and GDS steps take over.
+# repairs what that timing shows, and takes the wires off the nets whose
+# pins changed. The result, with its global routes, is written for
+# flow/eco_route.tcl.
 
 set kit  $::env(KIT_DIR)
 set sram sky130_sram_2kbyte_1rw1r_32x512_8
@@ -190,133 +190,4 @@ dict for {name net} $changed {
 puts "eco: [llength $moved] cells new, resized or moved; [dict size $changed] nets to route again"
 global_route -end_incremental
 
-# ===========================================================================
-# Detailed routing
-# ===========================================================================
-# The router stops after ECO_ROUTE_ITERATIONS rounds. Nets named at a
-# marker that is left then lose their wires and are routed again, up to
-# ECO_ROUTE_PASSES times; a violation after the last pass stops the stage.
-set route_report $::env(ECO_REPORTS)/eco_route_drc.rpt
-set route_args [list -output_drc $route_report -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1]
-
-proc find_net {name} {
-  global block
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$block findNet [string map {\\ ""} $name]]
-  }
-  return $net
-}
-
-proc find_inst {name} {
-  global block
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ ""} $name]]
-  }
-  return $inst
-}
-
-# The router can stop with DRT-1231 on a pin of an untouched net whose old
-# wiring leaves it no access point. That net loses its wires too, and the
-# route starts again.
-proc route_once {route_args} {
-  for {set attempt 1} {$attempt <= 10} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      return [detailed_route_num_drvs]
-    }
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin_name]} {
-      error $message
-    }
-    set split [string last / $pin_name]
-    set inst [find_inst [string range $pin_name 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      error "eco: no instance for $pin_name after: $message"
-    }
-    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-    puts "eco: no access point at $pin_name, routing [$net getName] again"
-    unroute $net
-  }
-  error "eco: detailed routing stopped on pin access ten times"
-}
-
-proc marker_nets {report} {
-  set nets [dict create]
-  set handle [open $report]
-  foreach line [split [read $handle] "\n"] {
-    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-      continue
-    }
-    foreach source $sources {
-      if {[regexp {^net:(.+)$} $source -> name]} {
-        set net [find_net $name]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set nets [$net getName] $net
-        }
-      } elseif {[regexp {^inst:(.+)$} $source -> name]} {
-        set inst [find_inst $name]
-        if {$inst ne "NULL"} {
-          foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-              dict set nets [$net getName] $net
-            }
-          }
-        }
-      }
-    }
-  }
-  close $handle
-  return $nets
-}
-
-proc route_clean {route_args route_report stage} {
-  for {set pass 1} {$pass <= $::env(ECO_ROUTE_PASSES)} {incr pass} {
-    set violations [route_once $route_args]
-    puts "eco: $stage, pass $pass: $violations router violations ([minutes])"
-    if {$violations == 0} {
-      return
-    }
-    file copy -force $route_report $route_report-$stage-$pass
-    if {$pass == $::env(ECO_ROUTE_PASSES)} {
-      break
-    }
-    set nets [marker_nets $route_report]
-    puts "eco: $stage, pass $pass: [dict size $nets] nets at the markers lose their wires"
-    dict for {name net} $nets {
-      unroute $net
-    }
-  }
-  write_db $::env(ECO_RESULTS)/eco_route-failed.odb
-  utl::error FLW 920 "eco: $violations router violations left after $stage ($route_report)"
-}
-
-route_clean $route_args $route_report route
-
-# ===========================================================================
-# Antennas
-# ===========================================================================
-# Rerouted long nets can break the antenna rule again, so repair and route
-# again, a bounded number of times.
-set rounds 0
-while {[set antenna_nets [check_antennas]] > 0} {
-  if {$rounds == $::env(ECO_ANTENNA_ROUNDS)} {
-    write_db $::env(ECO_RESULTS)/eco_route-failed.odb
-    utl::error FLW 921 "eco: $antenna_nets antenna violations left after $rounds repairs"
-  }
-  incr rounds
-  repair_antennas
-  route_clean $route_args $route_report antenna$rounds
-}
-
-# ===========================================================================
-# Fill and supplies
-# ===========================================================================
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-write_db $::env(ECO_RESULTS)/6_1_fill.odb
+write_db $::env(ECO_RESULTS)/eco_placed.odb

@@ -14,28 +14,56 @@ ECO_HOLD_MARGIN      ?= 0.10
 ECO_ROUTE_ITERATIONS ?= 20
 ECO_ROUTE_PASSES     ?= 3
 ECO_ANTENNA_ROUNDS   ?= 3
+ECO_ACCESS_ATTEMPTS  ?= 5
 ECO_RESULTS           = $(FLOW_DIR)/results/sky130hd/appleby_maps/$(ECO_VARIANT)
 ECO_REPORTS           = $(FLOW_DIR)/reports/sky130hd/appleby_maps/$(ECO_VARIANT)
 
-.PHONY: eco eco-report
+.PHONY: eco eco-report eco-parasitics
+ECO_ENV = KIT_DIR=$(CURDIR)/$(KIT_DIR) PROJECT_SDC=$(abspath $(ECO_SDC)) \
+          LAYER_PARASITICS_FILE=$(CURDIR)/flow/layer_rc.tcl \
+          ECO_ODB=$(CURDIR)/$(FLOW_DIR)/results/sky130hd/appleby_maps/$(ECO_FROM)/6_final.odb \
+          ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) ECO_RESULTS=$(CURDIR)/$(ECO_RESULTS) \
+          ECO_REPORTS=$(CURDIR)/$(ECO_REPORTS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+          ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) \
+          ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
+          FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8"
+
 eco: $(KIT_STAMP)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(FLOW_DIR)/logs/sky130hd/appleby_maps/$(ECO_VARIANT)
 	test -f $(ECO_PARASITICS)/ss_100C_1v60.spef && test -f $(ECO_PARASITICS)/ff_n40C_1v95.spef
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_route-failed.odb
 	cp $(FLOW_DIR)/results/sky130hd/appleby_maps/$(ECO_FROM)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_DIR)/results/sky130hd/appleby_maps/$(ECO_FROM)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	KIT_DIR=$(CURDIR)/$(KIT_DIR) PROJECT_SDC=$(abspath $(ECO_SDC)) \
-	  LAYER_PARASITICS_FILE=$(CURDIR)/flow/layer_rc.tcl \
-	  ECO_ODB=$(CURDIR)/$(FLOW_DIR)/results/sky130hd/appleby_maps/$(ECO_FROM)/6_final.odb \
-	  ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) ECO_RESULTS=$(CURDIR)/$(ECO_RESULTS) \
-	  ECO_REPORTS=$(CURDIR)/$(ECO_REPORTS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) \
-	  ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
-	  FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
-	  $(PIN) openroad -no_init -exit -threads $(NUM_CORES) flow/eco.tcl 2>&1 | tee $(ECO_REPORTS)/eco.log
+	rm -f $(ECO_RESULTS)/eco_placed.odb $(ECO_RESULTS)/eco_access_nets.txt
+	$(ECO_ENV) $(PIN) openroad -no_init -exit -threads $(NUM_CORES) flow/eco.tcl 2>&1 | tee $(ECO_REPORTS)/eco.log
+	test -f $(ECO_RESULTS)/eco_placed.odb
+	@for attempt in $$(seq $(ECO_ACCESS_ATTEMPTS)); do \
+	  echo "eco: routing attempt $$attempt"; \
+	  $(ECO_ENV) $(PIN) openroad -no_init -exit -threads $(NUM_CORES) flow/eco_route.tcl 2>&1 \
+	    | tee $(ECO_REPORTS)/eco_route.$$attempt.log; \
+	  status=$$?; \
+	  test $$status -eq 3 || exit $$status; \
+	done; \
+	echo "eco: pin access failed in $(ECO_ACCESS_ATTEMPTS) attempts"; exit 1
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	$(MAKE) --no-print-directory eco-report ECO_VARIANT=$(ECO_VARIANT)
+
+# Extraction of ECO_FROM at the slow and the fast corner, by the sign-off's
+# rules (flow/views_extract.tcl), for make signoff
+ECO_EXTRACTION ?= $(BUILD)/eco_extraction
+
+eco-parasitics: $(KIT_STAMP)
+	mkdir -p $(ECO_EXTRACTION)
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  rc=$$($(MAKE) --no-print-directory -s views-rc VIEWS_RC_OF=$$corner); \
+	  test -n "$$rc" || { echo "eco-parasitics: no RC corner for $$corner"; exit 1; }; \
+	  PDK_ROOT=$(PDK_ROOT) VIEWS_RC=$$rc VIEWS_SPEF=$(CURDIR)/$(ECO_EXTRACTION)/$$corner.spef \
+	    VIEWS_ODB=$(CURDIR)/$(FLOW_DIR)/results/sky130hd/appleby_maps/$(ECO_FROM)/6_final.odb \
+	    $(PIN) openroad -no_init -exit -threads 1 flow/views_extract.tcl > $(ECO_EXTRACTION)/$$corner.log 2>&1 \
+	    || { tail -n 20 $(ECO_EXTRACTION)/$$corner.log; exit 1; }; \
+	  grep -q '^\*D_NET' $(ECO_EXTRACTION)/$$corner.spef || exit 1; \
+	done
 
 # Slack and electrical figures of the result on the flow's own extraction,
 # one corner a session

@@ -13,7 +13,8 @@ VIEWS_PIN      := taskset -c $(VIEWS_CPUS)
 VIEWS_OPENROAD := $(VIEWS_PIN) openroad -no_init -exit -threads 1
 VIEWS_STA      := $(VIEWS_PIN) sta -no_init -exit -threads 1
 
-VIEWS_ODB       = $(RESULTS)/6_final.odb
+VIEWS_RESULTS   = $(FLOW_DIR)/results/sky130hd/appleby_maps/$(FINAL_VARIANT)
+VIEWS_ODB       = $(VIEWS_RESULTS)/6_final.odb
 VIEWS_SRAM     := sky130_sram_2kbyte_1rw1r_32x512_8
 VIEWS_SRAMS    := 10
 VIEWS_KIT_GDS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(VIEWS_SRAM).gds
@@ -45,7 +46,10 @@ VIEWS_SOUTH    := $(shell echo 'source flow/pin_order.tcl; \
 views_run       = ($(2)) > $(CURDIR)/$(VIEWS_WORK)/$(1).log 2>&1 || \
                   { tail -n 30 $(CURDIR)/$(VIEWS_WORK)/$(1).log; echo "views: $(1) failed, see $(VIEWS_WORK)/$(1).log"; exit 1; }
 
-.PHONY: views views-all views-selftest
+.PHONY: views views-all views-selftest views-rc
+
+views-rc:
+	@echo $(call views_rc,$(VIEWS_RC_OF))
 
 views: $(KIT_STAMP)
 	@test -s $(VIEWS_ODB) || { echo "views: no routed database $(VIEWS_ODB)"; exit 1; }
@@ -67,7 +71,7 @@ views-all: $(addprefix $(VIEWS_WORK)/,gds.ok lef.ok netlist.ok model.ok scripts.
 # The flow's GDS already merges the SRAMs; the check holds each of them to
 # the kit's own layout of the macro, shape for shape.
 $(VIEWS_WORK)/gds.ok:
-	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/appleby_maps.gds
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/appleby_maps.gds
 	$(call views_run,gds_check,$(PYTHON) flow/views_check.py gds $(VIEWS_DIR)/appleby_maps.gds \
 	  --kit-gds $(VIEWS_KIT_GDS) --cell $(VIEWS_SRAM) --count $(VIEWS_SRAMS))
 	$(call views_run,gds_cells,$(MAKE) --no-print-directory check-cells NETLIST=$(VIEWS_DIR)/appleby_maps.gds)
@@ -82,7 +86,7 @@ $(VIEWS_WORK)/lef.ok: $(VIEWS_WORK)/layout.ok
 	$(call views_run,abstract,$(PYTHON) flow/views_abstract.py $(VIEWS_WORK)/raw.lef $(VIEWS_DIR)/appleby_maps.lef \
 	  --layers li1 met1 met2 met3 met4)
 	$(call views_run,lef_check,$(PYTHON) flow/views_check.py lef $(VIEWS_DIR)/appleby_maps.lef \
-	  --netlist $(VIEWS_DIR)/appleby_maps.v --die-def $(RESULTS)/6_final.def --south "$(VIEWS_SOUTH)")
+	  --netlist $(VIEWS_DIR)/appleby_maps.v --die-def $(VIEWS_RESULTS)/6_final.def --south "$(VIEWS_SOUTH)")
 	grep -h '^views_check' $(VIEWS_WORK)/lef_check.log > $(VIEWS_WORK)/lef.result
 	touch $@
 
@@ -174,7 +178,7 @@ views-selftest:
 	rm -rf $(VIEWS_SELFTEST)
 	$(VIEWS_PIN) $(PYTHON) flow/views_bad_inputs.py $(VIEWS_DIR) $(VIEWS_WORK) $(VIEWS_SELFTEST)
 	! $(VIEWS_PIN) $(PYTHON) flow/views_check.py lef $(VIEWS_SELFTEST)/appleby_maps.lef --netlist $(VIEWS_DIR)/appleby_maps.v \
-	  --die-def $(RESULTS)/6_final.def --south "$(VIEWS_SOUTH)" > $(VIEWS_SELFTEST)/lef.log
+	  --die-def $(VIEWS_RESULTS)/6_final.def --south "$(VIEWS_SOUTH)" > $(VIEWS_SELFTEST)/lef.log
 	grep -q '^FAIL south pins leave the node top' $(VIEWS_SELFTEST)/lef.log
 	grep -q '^FAIL no obstruction on met3' $(VIEWS_SELFTEST)/lef.log
 	grep -q '^FAIL supply pin VSS is on' $(VIEWS_SELFTEST)/lef.log

@@ -5,15 +5,16 @@ include = ["signoff/appleby_maps.limits.toml", "signoff/appleby_maps.supply.toml
 design  = "design.json"
 patience = 4
 
-# -D odb=... points the checks at an earlier database while working.
+# The block is the ECO stage's result on the flow's. -D final=... points
+# the checks at another results folder while working.
 [vars]
 results = "build/flow/results/sky130hd/appleby_maps/base"
-odb     = "build/flow/results/sky130hd/appleby_maps/base/6_final.odb"
+final   = "build/flow/results/sky130hd/appleby_maps/eco"
 
 [files]
 synth = "$results/1_2_yosys.v"
-odb   = "$odb"
-gds   = "$results/6_final.gds"
+odb   = "$final/6_final.odb"
+gds   = "$final/6_final.gds"
 
 # ---------------------------------------------------------------------------
 # Macros
