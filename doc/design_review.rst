@@ -201,8 +201,20 @@ findings.
 4 Status
 ========
 
-The results of the covering runs are kept in the run records, and a finding
-stays open until its run has passed there. The placed timing of R-B1 and
-R-O5, and the rows R-B2 and R-B3, can close only once the flow has placed or
-routed the block. R-L4 and S-5 need the constraints of both modes and at
-least a synthesized netlist.
+The results of the covering runs are kept in the run records. The bench
+runs of Tables 1 and 2 pass in the bench check of the sign-off command on
+every run from r10 on. The layout rows are covered as follows.
+
+- R-B1 and R-O5: the capture and write paths of the flow table and the
+  map_ready paths meet setup and hold in the sign-off of run r14, which is
+  the release run (runs/r13eco2-r14-eco-rounds-and-release.rst).
+- R-B2: the SRAM input pin slew is measured by the project's check
+  (make check-sram-slew) after routing. The pins stay over the typical
+  view's 0.04 ns at ss (0.080 ns in run r13), are held to the SDC's limit
+  under [[timing.macro_pin]], and the paths through them are estimates.
+- R-B3: the orientation of every store, which sets its pin sides, is held
+  by the floorplan check in CI on every placement.
+- R-L4 and S-5: signoff run --early passes in CI in both modes.
+- T-1 to T-7: the clock check on the routed block of run r14. Its spread
+  at ss_100C_1v60 is still over the 0.3 ns target, as the release section
+  of the README lists.

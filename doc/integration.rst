@@ -17,18 +17,18 @@ other. Its behaviour at the ports is given in the Appleby-MAPS Interface
 Specification, and its clocks, budgets and floorplan in the Appleby-MAPS
 Block Specification.
 
-The block is not signed off. The views below come from the routed database
-of run r13, whose sign-off ends open on two misses, each listed with its
-figure in signoff/pending. At ss_100C_1v60, 220 pins are over the slew limit
-of 0.75 ns (worst 0.843 ns), and about half of them are antenna diode pins.
-The project's clock check finds a core_clk arrival spread of 0.757 ns at
-ss_100C_1v60 against the specification's target of 0.3 ns. Setup and hold
-are met in both modes at every corner, with a worst hold slack of +0.407 ns
-at ss_100C_1v60, +0.136 ns at tt_025C_1v80 and +0.051 ns at ff_n40C_1v95.
-Capacitance, the port buffers and the skew at the port registers (worst
-0.371 ns) are met as well.
+The views below come from the routed database of run r14, the release run,
+built by ``make signoff`` from a clean checkout. Its sign-off ends SIGNOFF
+PASS. Setup and hold are met in both modes at every corner, with a worst
+setup slack of +0.835 ns at ss_100C_1v60 and a worst hold slack of
++0.417 ns at ss_100C_1v60, +0.174 ns at tt_025C_1v80 and +0.101 ns at
+ff_n40C_1v95. Slew, capacitance, the port buffers and the skew at the port
+registers (worst 0.373 ns) are met as well. The block is not signed off as
+a whole, because the project's clock check finds a core_clk arrival spread
+of 0.754 ns at ss_100C_1v60 against the specification's target of 0.3 ns,
+which stands with its figure in signoff/pending.
 
-Every figure in these notes names its run. The figures of run r13 come from
+Every figure in these notes names its run. The figures of run r14 come from
 build/views/appleby_maps_timing.txt and the logs that ``make views`` writes,
 from the sign-off report of the same database and from the project's clock
 check. The few figures that those sources do not give are still those of
@@ -37,12 +37,11 @@ run r10, and the text says so where they appear.
 2 Hand-off views
 ================
 
-``make views RESULTS=<results folder>`` writes the views of the routed
-database <results folder>/6_final.odb into build/views/ and fails if any of
-them cannot be built or fails its check. It runs on two pinned cores. Its
-run time was not logged for run r13, and the build for run r10 took 5 to 7
-minutes. Table 1 lists the views and the check that each passes before the
-target ends.
+``make views`` writes the views of the final routed database, 6_final.odb in
+the results folder of the last ECO round (FINAL_VARIANT, eco by default),
+into build/views/. It fails if any of them cannot be built or fails its
+check. It runs on two pinned cores and took 4.5 minutes for run r14. Table
+1 lists the views and the check that each passes before the target ends.
 
 .. table:: Table 1. Hand-off views
 
@@ -77,11 +76,11 @@ target ends.
    =================================  ==========================================  ==========================================
 
 The netlists leave out the fill and tap cells, which have neither a signal
-pin nor a device, and keep the 4,807 antenna diodes (run r13). The
+pin nor a device, and keep the 4,894 antenna diodes (run r14). The
 parasitics are extracted by the same tool, rules and settings as the
 sign-off's: OpenRCX with the PDK's rules.openrcx.sky130A.{max,nom,min}.calibre
 and the PDK's contact resistances for mcon and via to via4, in place of the
-flow's estimates that the database carries. In run r13 they equal the
+flow's estimates that the database carries. In runs r13 and r14 they equal the
 sign-off's own extraction line for line but for the date and the hierarchy
 divider, which is kept at ``/``. Each corner takes the RC corner that the sign-off pairs
 with it: ss_100C_1v60 with max, tt_025C_1v80 with nom and ff_n40C_1v95 with
@@ -91,22 +90,23 @@ The constraints are the project's SDC for each mode, evaluated on the routed
 database with all three corners loaded and written out, so that the sign-off procedures
 they source and its reference register become plain constraints. The port
 budgets count from the register clock pin nearest the mean core_clk arrival
-at every corner. In run r13 this is gen_slice[1].u_slice/region1_length_q[5]
-in func and gen_slice[13].u_slice/gen_stage[0].word_q[0] in shift. The
-sign-off picks that register per corner, so in run r13 its setup slack
-differs from that with the view SDC by up to 0.7 ps (func at tt_025C_1v80,
-+3.6319 ns against +3.6312 ns, and shift at ss_100C_1v60 and ff_n40C_1v95).
-The other setup slacks agree to 0.1 ps, and the hold slacks agree.
+at every corner. In run r14 this is gen_slice[1].u_slice/region1_length_q[5]
+in func and gen_slice[13].u_slice/gen_stage[0].word_q[5] in shift. The
+sign-off picks that register per corner, so its setup slack can differ from
+that with the view SDC by a fraction of a picosecond. In run r13 the
+difference was up to 0.7 ps (func at tt_025C_1v80, +3.6319 ns against
++3.6312 ns), the other setup slacks agreed to 0.1 ps and the hold slacks
+agreed. This comparison was not made again on run r14.
 
 3 Pins
 ======
 
-The die outline is 3,339.6 um by 2,086.24 um (run r13). Table 2 gives each
+The die outline is 3,339.6 um by 2,086.24 um (run r14). Table 2 gives each
 group of pins with its edge, layer and order. Every signal pin is 2 um deep
 from the edge. The pin order of both streams is the node top's, fixed at RTL freeze
 (Appleby-MAPS Interface Specification, section 2.1). The positions in
 Table 2 were measured on run r10 and have not been measured again on run
-r13. The abstract of run r13 passes the check of Table 1 on the edges,
+r14. The abstract of run r14 passes the check of Table 1 on the edges,
 layers and order of its 190 signal pins, and its IR analysis feeds 150 VDD
 and 152 VSS points, two at each strap of Table 2.
 
@@ -174,23 +174,23 @@ max_clock_tree_path) and as the block's sign-off timing sees it with 5%
 derates and the clkbuf_8 driver. The mean is the arrival at the registers
 next to the ports, from which the port budgets count.
 
-.. table:: Table 4. Clock insertion in ns, rising edge (run r13)
+.. table:: Table 4. Clock insertion in ns, rising edge (run r14)
 
    ============  ========  ===============  ==============  ======================
    Corner        Clock     Model, min/max   Block, min/max  Mean at port registers
    ============  ========  ===============  ==============  ======================
-   ss_100C_1v60  core_clk  3.688 / 4.409    3.542 / 4.672   4.101
-   tt_025C_1v80  core_clk  2.044 / 2.451    1.961 / 2.596   2.276
-   ff_n40C_1v95  core_clk  1.337 / 1.601    1.283 / 1.695   1.487
-   ss_100C_1v60  ts_clk    1.449 / 1.460    1.415 / 1.575   1.495
-   tt_025C_1v80  ts_clk    0.789 / 0.795    0.770 / 0.857   0.814
+   ss_100C_1v60  core_clk  3.681 / 4.399    3.535 / 4.661   4.095
+   tt_025C_1v80  core_clk  2.040 / 2.448    1.957 / 2.592   2.273
+   ff_n40C_1v95  core_clk  1.335 / 1.598    1.280 / 1.692   1.485
+   ss_100C_1v60  ts_clk    1.449 / 1.459    1.415 / 1.575   1.495
+   tt_025C_1v80  ts_clk    0.789 / 0.795    0.770 / 0.857   0.813
    ff_n40C_1v95  ts_clk    0.505 / 0.509    0.493 / 0.549   0.521
    ============  ========  ===============  ==============  ======================
 
 The project's clock check times core_clk to every register and SRAM clock pin
-in func. In run r13 the arrival lies between 3.915 and 4.672 ns at
-ss_100C_1v60, 2.167 and 2.596 ns at tt_025C_1v80 and 1.418 and 1.695 ns at
-ff_n40C_1v95, a spread of 0.757, 0.428 and 0.277 ns. The specification's
+in func. In run r14 the arrival lies between 3.907 and 4.661 ns at
+ss_100C_1v60, 2.163 and 2.592 ns at tt_025C_1v80 and 1.415 and 1.692 ns at
+ff_n40C_1v95, a spread of 0.754, 0.428 and 0.277 ns. The specification's
 targets are an insertion of at most 5.0 ns at ss_100C_1v60 and a spread of
 at most 0.3 ns at ss_100C_1v60 and ff_n40C_1v95, so the spread at
 ss_100C_1v60 is a miss.
@@ -213,32 +213,32 @@ block's pin the data must arrive, and hold how long after it the data must
 stay, both without uncertainty. Clock-to-output counts from the same edge at
 20 fF. Each figure is the worst of its group.
 
-.. table:: Table 5. Model against block in func, ns (run r13)
+.. table:: Table 5. Model against block in func, ns (run r14)
 
    ==========  ===============  ================  ================  ================
    Ports       Figure           ss_100C_1v60      tt_025C_1v80      ff_n40C_1v95
                                 model / block     model / block     model / block
    ==========  ===============  ================  ================  ================
-   req_valid,  setup            -1.141 / -0.792   -0.723 / -0.531   -0.488 / -0.362
-   req_data    hold             3.116 / 3.260     1.763 / 1.849     1.160 / 1.200
-   map_ready   setup            0.435 / 0.843     0.282 / 0.503     0.011 / 0.154
-               hold             2.325 / 2.570     1.339 / 1.476     0.865 / 0.953
-   ts_time,    setup (ts_clk)   1.052 / 1.292     0.511 / 0.639     0.316 / 0.393
-   ts_build    hold (ts_clk)    0.478 / 0.466     0.275 / 0.245     0.182 / 0.151
-   map_valid,  clock-to-output  6.670 / 7.046     3.494 / 3.691     2.233 / 2.359
+   req_valid,  setup            -1.138 / -0.788   -0.722 / -0.530   -0.488 / -0.363
+   req_data    hold             3.115 / 3.259     1.763 / 1.849     1.161 / 1.202
+   map_ready   setup            0.444 / 0.851     0.286 / 0.507     0.014 / 0.157
+               hold             2.318 / 2.563     1.336 / 1.473     0.863 / 0.951
+   ts_time,    setup (ts_clk)   1.052 / 1.292     0.511 / 0.639     0.310 / 0.393
+   ts_build    hold (ts_clk)    0.491 / 0.477     0.276 / 0.254     0.182 / 0.157
+   map_valid,  clock-to-output  6.650 / 7.025     3.486 / 3.683     2.228 / 2.353
    map_data,   max
-   map_kind,   clock-to-output  4.869 / 4.669     2.662 / 2.552     1.736 / 1.665
+   map_kind,   clock-to-output  4.860 / 4.660     2.658 / 2.548     1.733 / 1.662
    map_last    min
-   req_ready   clock-to-output  5.461 / 5.777     2.966 / 3.136     1.904 / 2.014
+   req_ready   clock-to-output  5.458 / 5.774     2.965 / 3.136     1.904 / 2.014
                max
-               clock-to-output  5.451 / 5.218     2.929 / 2.803     1.887 / 1.806
+               clock-to-output  5.451 / 5.217     2.929 / 2.802     1.887 / 1.806
                min
    ==========  ===============  ================  ================  ================
 
-In run r13 the model is the more optimistic in every figure but the hold of
+In run r14 the model is the more optimistic in every figure but the hold of
 the timestamp inputs, by 0.14 to 0.41 ns at ss_100C_1v60, 0.09 to 0.22 ns at
 tt_025C_1v80 and 0.04 to 0.14 ns at ff_n40C_1v95. For the timestamp hold it
-is the more pessimistic, by 0.013, 0.030 and 0.031 ns. The difference has two
+is the more pessimistic, by 0.013, 0.022 and 0.025 ns. The difference has two
 parts, which appleby_maps_timing.txt lists for every figure. The 5% derate
 early and late, applied in the block's timing over the clock insertion and
 the path and set aside by the model writer, accounts for 0.11 to 0.36 ns at
@@ -249,12 +249,12 @@ the buf_2 delays the data by more than the clkbuf_8 delays the clock, so the
 drivers lower the block's hold figure. At the timestamp inputs they lower it
 by more than the derate raises it. Timed without derates and drivers, the
 block gives the model's figures to within 0.1 ps for setup and hold, 5.5 ps
-for clock-to-output at the stream ports and 3.3 ps at scan_out (run r13),
+for clock-to-output at the stream ports and 3.4 ps at scan_out (run r14),
 which ``make views`` checks. The shift models agree with the block in the same way.
 
 At the top, a 5% cell derate on the model's arcs restores the block's
-clock-to-output but for the clkbuf_8 driver (6.670 x 1.05 = 7.00 ns against
-7.05 ns at ss_100C_1v60, run r13). It does not restore setup and hold,
+clock-to-output but for the clkbuf_8 driver (6.650 x 1.05 = 6.98 ns against
+7.03 ns at ss_100C_1v60, run r14). It does not restore setup and hold,
 which are checks: a top timed with the models must add the difference of
 Table 5 to the model's setup and hold, or take the block's figures. Sign-off of the top times the block flat with the netlist,
 the SPEF and the view SDC.
@@ -273,8 +273,8 @@ section 2.2, counted from the mean clock arrival at the block's port
 registers (Table 4). The top's tree must deliver core_clk to the block's pin
 about one insertion earlier than to its own registers on the streams. With
 the pin so balanced the hold figures of Table 5 fall below the mean arrival
-at every corner (3.260 - 4.101 = -0.841 ns for the request stream at
-ss_100C_1v60, run r13), so a top path of zero delay meets hold.
+at every corner (3.259 - 4.095 = -0.836 ns for the request stream at
+ss_100C_1v60, run r14), so a top path of zero delay meets hold.
 
 map_ready is not registered at its pin and drives the enables of the MAP
 output register directly. The framer's ready register therefore starts a
@@ -303,7 +303,7 @@ for VSS). Table 6 gives its result against the limit of 3% per rail, which is
 this level's share of the chip's drop. The drop in the top's grid up to the
 block's edges adds to it and must fit in the top's own share.
 
-.. table:: Table 6. Static IR drop at tt_025C_1v80 on the workload (run r13)
+.. table:: Table 6. Static IR drop at tt_025C_1v80 on the workload (run r14)
 
    ======  =====================  ================  ==============================================
    Rail    Drop                   Limit             Worst point
@@ -313,7 +313,7 @@ block's edges adds to it and must fit in the top's own share.
    ======  =====================  ================  ==============================================
 
 The power on the workload run of the testbench at tt_025C_1v80, mode func,
-is 127.3 mW (run r13). Of it 94.4 mW is the SRAMs' own figure, 20.1 mW the
+is 127.3 mW (run r14). Of it 94.4 mW is the SRAMs' own figure, 20.1 mW the
 clock network and 0.18 mW leakage. The activity comes from a simulation
 without cell delays, so glitch power is left out.
 
@@ -341,7 +341,7 @@ core_clk. Table 7 gives the test settings.
    capture    1          0        core_clk, which also clocks the timestamp registers
    =========  =========  =======  ===================================================
 
-The chains hold 1,035 or 1,036 flops each in run r13 (8,283 in all), as the
+The chains hold 1,035 or 1,036 flops each in run r14 (8,283 in all), as the
 project's scan shift simulation of the routed netlist reports. The SRAMs
 are not scanned, and the clock gates pass the clock while scan_en is high. In the RTL
 scan_out is tied low, so that only the routed netlist drives it. A top-level
@@ -356,7 +356,7 @@ are estimates:
 
 - setup and hold slack of every path into or out of an SRAM inside the block
 - the slew at the SRAMs' address, mask and select pins
-- the SRAMs' share of the power (94.4 mW of 127.3 mW in run r13) and so the
+- the SRAMs' share of the power (94.4 mW of 127.3 mW in run r14) and so the
   IR drop
 
 The port figures of Table 5 and the clock insertion of Table 4 do not pass

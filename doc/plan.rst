@@ -485,8 +485,8 @@ placement and shifted on core_clk in shift mode. The scan ports stand in the
 RTL with scan_out tied low until insertion. About 9,000 flops give chains of
 about 1,125 flops, so loading one pattern takes about 56 us at 20 MHz. The
 clock gates are sdlclkp with the test enable on scan_en. The SRAMs are not
-scanned. No chain ends on the first stage of a synchroniser. As built (run
-r13) the 8,283 scan flops form chains of 1,035 and 1,036, and each scan
+scanned. No chain ends on the first stage of a synchroniser. As built (runs
+r13 and r14) the 8,283 scan flops form chains of 1,035 and 1,036, and each scan
 output is driven by a buf_4 beside its pin, placed before the clock tree.
 The copies of a clock gate share its enable and its test enable.
 

@@ -29,3 +29,6 @@ sign-off is compared.
    "r13a", "GDS, full sign-off", "+1.574", "0", "+0.115", "0", "0", "484,071", "r12-r13-clock-tree-and-closure.rst"
    "r13", "GDS, full sign-off", "+0.852", "0", "+0.051", "0", "0", "494,971", "r12-r13-clock-tree-and-closure.rst"
    "r13eco", "ECO detailed route (failed)", "+0.852 (before repair)", "0", "+0.051 (before repair)", "n/a", "2,472 (router)", "not written", "r12-r13-clock-tree-and-closure.rst"
+   "r13eco2", "ECO round 1, GDS, sign-off to timing", "+0.962 (flow extraction)", "0", "+0.065 (flow extraction)", "n/a", "0 (router); DRC not run", "not recorded", "r13eco2-r14-eco-rounds-and-release.rst"
+   "r13eco3", "ECO round 2, GDS, full sign-off", "+0.835", "0", "+0.101", "n/a", "0", "496,471", "r13eco2-r14-eco-rounds-and-release.rst"
+   "r14", "release: make signoff from a clean checkout", "+0.835", "0", "+0.101", "0", "0", "496,471", "r13eco2-r14-eco-rounds-and-release.rst"

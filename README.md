@@ -13,46 +13,46 @@ MAP message per channel on a 64-bit stream to the downstream framer. The
 block is one flat level, `appleby_maps`, on sky130_fd_sc_hd with a
 yield-approved cell subset and ten 512x32 SRAMs, at 80 MHz.
 
-![Routed layout, run r13](runs/r13/routed.png)
+![Routed layout, run r14](runs/r14/routed.png)
 
-Run r13 as routed: ten SRAMs in three bands, met1 to met4 signal routing and
+Run r14 as routed: ten SRAMs in three bands, met1 to met4 signal routing and
 the met5 supply straps.
 
 ## Targets and results
 
-The table gives each target of the specification against the latest
-measured figure and the run that gave it, all from run r13 at commit
-f621363 (the flow scripts; later commits change records and checks only).
-The design is **not signed off**: the sign-off of r13 (build/signoff/r13rec)
-ends SIGNOFF OPEN, because the two misses marked below stand in
-signoff/pending with their figures.
+The table gives each target of the specification against the figure
+measured on run r14, the release run: `make signoff` from a clean checkout
+of commit 0d81d99 on eight pinned threads. Its sign-off ends **SIGNOFF
+PASS**. The block is **not signed off** as a whole, because the project's
+clock check misses the arrival spread target at ss, which stands in
+signoff/pending with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk at ss_100C_1v60 | 12.5 ns, 375 ps setup uncertainty, 5%/10% derates | setup WNS +0.852 ns (func), +6.227 ns (shift), extracted | r13 |
-| Hold at ss and ff | 50 ps uncertainty, no miss | met: +0.407 ns (ss), +0.136 ns (tt), +0.051 ns (ff), both modes | r13 |
-| Shift mode at 20 MHz | setup and hold met | met | r13 |
-| MAP set within 2,600 cycles of the trigger | 2,600 | 877 (heaviest reachable set) | bench test=workload |
-| Cells | about 36,000 (ceiling 72,000) | 35,491 at synthesis; 51,173 placed (4,807 antenna diodes, tree, repair) | r13 |
-| Outline | 1.6:1 at 46% starting utilization, at most 6,970,000 um2 | 3,339.6 x 2,086.24 um (6,967,207 um2), 49.7% routed | r13 |
-| Full scan | 8 chains, balanced to one flop | 8 chains of 1,035 to 1,036; shift simulation on the kit's models passes on the routed netlist | r13 |
-| Cells off the approved subset | 0 | 0 in the routed netlist and in the GDS | r13 |
-| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% lines, 99.26% branches, 100% and 100% | r13 |
-| Routing | met1 to met4, no violation | 0 overflow, 0 router and DRC violations, LVS clean | r13 |
-| Antennas | no violation | check_antennas clean | r13 |
-| Static IR drop | 3% per rail | 0.38% (6.8 mV), fed at the met5 strap ends only | r13 |
-| Slew and capacitance | Liberty and 0.75 ns (SDC) | **missed**: 220 pins over 0.75 ns at ss (worst 0.843 ns), none at tt or ff; capacitance met | r13 |
-| Port registers near the mean clock arrival | within 0.5 ns | met: worst 0.371 ns | r13 |
-| Clock insertion (specification, section 6.2) | at most 5.0 ns at ss | 3.915 to 4.672 ns (sign-off extraction, own check) | r13 |
-| Clock arrival spread (section 6.2) | at most 0.3 ns at ss and ff | **missed at ss**: 0.757 ns; 0.277 ns at ff | r13 |
-| Clock pin slew at tt | 150 ps | 136 ps | r13 |
-| SRAM input slew (review finding R-B2) | 0.04 ns in the typical view | 0.080 ns worst at ss, 0.038 ns at ff; pins listed under [[timing.macro_pin]] | r13 |
-| Power (tt, workload) | reported | 127.3 mW, 94.4 of it the SRAMs' own figure (estimate) | r13 |
+| core_clk at ss_100C_1v60 | 12.5 ns, 375 ps setup uncertainty, 5%/10% derates | setup WNS +0.835 ns (func), +6.230 ns (shift), extracted | r14 |
+| Hold at ss and ff | 50 ps uncertainty, no miss | met: +0.417 ns (ss), +0.174 ns (tt), +0.101 ns (ff), both modes | r14 |
+| Shift mode at 20 MHz | setup and hold met | met | r14 |
+| MAP set within 2,600 cycles of the trigger | 2,600 | 877 (heaviest reachable set) | r14, bench test=workload |
+| Cells | about 36,000 (ceiling 72,000) | 35,491 at synthesis; 51,380 placed (4,894 antenna diodes, tree, repair) | r14 |
+| Outline | 1.6:1 at 46% starting utilization, at most 6,970,000 um2 | 3,339.6 x 2,086.24 um (6,967,207 um2), 49.7% routed | r14 |
+| Full scan | 8 chains, balanced to one flop | 8 chains of 1,035 to 1,036; shift simulation on the kit's models passes on the routed netlist | r14 |
+| Cells off the approved subset | 0 | 0 in the routed netlist and in the GDS | r14 |
+| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% lines, 99.26% branches, 100% and 100% | r14 |
+| Routing | met1 to met4, no violation | 0 overflow, 0 router and DRC violations, LVS clean | r14 |
+| Antennas | no violation | 0 nets | r14 |
+| Static IR drop | 3% per rail | 0.38% (6.84 mV), fed at the met5 strap ends only | r14 |
+| Slew and capacitance | Liberty and 0.75 ns (SDC) | met at every corner in both modes | r14 |
+| Port registers near the mean clock arrival | within 0.5 ns | met: worst 0.373 ns | r14 |
+| Clock insertion (Block Specification, section 6.2) | at most 5.0 ns at ss | 3.907 to 4.661 ns (sign-off extraction, own check) | r14 |
+| Clock arrival spread (section 6.2) | at most 0.3 ns at ss and ff | **missed at ss**: 0.754 ns; 0.277 ns at ff | r14 |
+| Clock pin slew at tt | 150 ps | 136 ps | r14 |
+| SRAM input slew (review finding R-B2) | 0.04 ns in the typical view | 0.079 ns worst at ss, 0.038 ns at ff; pins listed under [[timing.macro_pin]] | r14 |
+| Power (tt, workload) | reported | 127.3 mW, 94.4 of it the SRAMs' own figure (estimate) | r14 |
 
-Figures come from `signoff run` on r13 (build/signoff/r13 and r13rec) and
-from the project's own checks on the same database. Every figure that rests
-on the SRAMs' typical-only view is an estimate. The run record is
-runs/r12-r13-clock-tree-and-closure.rst.
+Figures come from `signoff run` within `make signoff` on r14 and from the
+project's own checks on the same database. Every figure that rests on the
+SRAMs' typical-only view is an estimate. The run record is
+runs/r13eco2-r14-eco-rounds-and-release.rst.
 
 ## Status
 
@@ -63,61 +63,47 @@ commit message. The node top's pin order of both streams is fixed with it
 (Appleby-MAPS Interface Specification, section 2.1, and flow/pin_order.tcl),
 and so is the die outline.
 
-Closed since run r10: hold after extraction, capacitance, the scan output
-port buffer and the port-register clock spread, all by the new core_clk
-tree (Block Specification, section 6.2), the flow's wire parasitics fitted
-to the sign-off extraction, and the read capture and port buffers placed
-by script. Open, each with its figure in signoff/pending:
+Closed since run r13: slew at ss, by two rounds of the ECO stage on the
+sign-off's extraction (220 pins, then 5, then none). The ECO stage now
+routes in a session of its own and starts again from its saved placement
+when the router stops on a pin without access point. Open, with its figure
+in signoff/pending:
 
-- Slew at ss, 220 pins over 0.75 ns, about half of them antenna diodes.
-  The ECO stage (`make eco`) repairs them on estimates, and it routed to
-  zero violations on r10, but on r13 its detailed route stopped at 2,472
-  violations after a pin-access failure, so no ECO result exists for r13.
-- The core_clk arrival spread at ss, 0.757 ns against the specification's
+- The core_clk arrival spread at ss, 0.754 ns against the specification's
   0.3 ns, measured by the project's clock check. It lies between taps that
-  were balanced on placement estimates.
+  were balanced on placement estimates. Three attempts stand behind it (r12,
+  r13a, r13). A second balance on the extraction was not tried.
 
-Three attempts stand behind each open item: for slew, the ECO of r10 (r11),
-the long-net and fanout splits in the flow (r13a, r13) and the ECO of r13;
-for the spread, r12, r13a and r13. Section Release 1.0 lists what was
-not run.
-
-`make signoff` rebuilds every stage to GDS, runs the sign-off command and
-then the own checks (cell check on netlist and GDS, scan shift, four-state
-simulation, SRAM pin slew, clock tree and their selftests), and fails at the
-end if any of them failed. The ECO stage is not part of it, since it did not
-complete on r13. It has not been run in one piece. r13's parts, on eight
-pinned threads: synthesis and floorplan about 1 minute, placement 15, clock
-tree 2, global route 4.5, detailed route 24.5, report 3; the sign-off command
-29 minutes, most of it the DRC deck; the own checks about 12 minutes, about
-90 minutes in all.
+`make signoff` rebuilds every stage to GDS, runs two rounds of the ECO stage
+on the flow's result, each on an extraction by the sign-off's rules, runs
+the sign-off command on the second round's result and then the own checks
+(cell check on netlist and GDS, scan shift, four-state simulation, SRAM pin
+slew, clock tree and their selftests), and fails at the end if any of them
+failed.
 
 ## Release 1.0
 
-Release 1.0 is the routed database of run r13, built from synthesis by the
-flow scripts of commit f621363 on eight pinned threads; the records and
-views from it landed in the commits after. It is **not signed off**.
+Release 1.0 is the routed database of run r14, built by `make signoff` from
+a clean checkout of commit 0d81d99 on eight pinned threads (cores 7 to 14;
+the own checks on three). The records, views and notes from it landed in
+the commits after, which change no script of the flow, the ECO or the
+checks. The block is **not signed off**, because one own check fails.
 
-| Run | Command | Verdict | Wall time |
+| Step | Command | Verdict | Wall time |
 |---|---|---|---|
-| r13rec | `signoff run signoff/appleby_maps.toml --record` | SIGNOFF OPEN: 29 checks pass, electrical open (on the pending list) | about 29 min, 8 threads |
-| release | `signoff run signoff/appleby_maps.toml --release` | SIGNOFF FAIL: 30 checks pass, electrical fails, since a release allows nothing open | 32 min, 8 threads |
-| own checks | `make -k signoff-own` | cell check, scan shift, four-state, SRAM pin slew and every selftest pass; the clock check fails on the spread at ss | about 12 min, 4 threads |
-| views | `make views FLOW_VARIANT=r13` | every view built and checked | about 7 min, 3 cores |
+| r14 | `make signoff` | sign-off command: SIGNOFF PASS, 30 checks pass (lock not applicable in the clone, which has no lock beside it; it passes in the working checkout). Own checks: all pass but the clock check, which fails on the spread at ss, so the target exits with an error | 2 h 9 min (flow 53 min, two ECO rounds with their extractions 36, sign-off 27, own checks 12) |
+| release | `signoff run signoff/appleby_maps.toml --release`, in the same clone after r14 | SIGNOFF PASS, 30 checks pass (lock not applicable, as above) | 27.5 min, 8 threads |
+| views | `make views` | every view built and checked | 4.5 min, 2 cores |
 
 Open rows of signoff/pending, each with its figure:
 
-- `appleby_maps:electrical:slew/*`: 220 pins over 0.75 ns at ss (worst
-  0.843 ns), none at tt or ff.
-- `clock_spread` (project clock check): 0.757 ns at ss against 0.3 ns;
+- `clock_spread` (project clock check): 0.754 ns at ss against 0.3 ns;
   0.277 ns at ff meets it.
 
-Not run: `make signoff` from a clean checkout in one piece (r13 ran stage
-by stage with the committed scripts: flow about 55 minutes, sign-off 29,
-own checks 12); the ECO stage on r13, which failed in detailed route; a
-second clock balance on the extraction. CI (`make ci` in a clean clone with
-an empty HOME) passed 8 of 8 steps in 25.8 minutes, over its 20-minute aim,
-most of it global placement.
+Not run: a second clock balance on the extraction. CI (`make ci` in a clean
+clone with an empty HOME, on seven cores beside the release run) passed 8
+of 8 steps in 22.1 minutes, over its 20-minute aim; most of it is global
+placement, beside which the function steps now run.
 
 ## Layout of the repository
 
@@ -149,12 +135,14 @@ The test command, which CI runs:
     make ci
 
 It runs `signoff` on the lock, design, bench, coverage and mutants, the
-bench and model outside sign-off, the flow through placement, the check
-selftests and `signoff run --early` on the placed database. Other targets:
+bench and model outside sign-off on cores 0 to 6, and beside them the flow
+through placement (pinned to FLOW_CPUS, cores 7 to 14), the check selftests
+and `signoff run --early` on the placed database. Other targets:
 `make kit` (restricted view), `make synth floorplan place cts grt route
 finish` (flow stages; `do-` targets redo one stage from the saved database
-before it), `make eco` (repair on the routed block, into another results
-folder), `make views` (hand-off views into build/views/), `make bench`,
+before it), `make eco` (one ECO round on the routed block, into another
+results folder), `make signoff-eco` (both rounds of `make signoff`),
+`make views` (hand-off views of the final block into build/views/), `make bench`,
 `make model-check`, `make check-place`, `make check-floorplan`,
 `make check-cells`, `make selftest`, the own checks
 `make check-scan check-xprop check-sram-slew check-clocks checks-selftest`,
