@@ -157,20 +157,22 @@ command does not judge.
 CI (``make ci`` in a clean clone with an empty HOME) now runs the function
 steps beside the layout steps. With the flow on four threads on cores 0 to
 3 and the function steps on cores 4 to 6, beside r14, it passed 8 of 8
-steps in 22.1 minutes, against 25.8 minutes in sequence on r13's commit.
-Global placement (about 14 minutes) is most of it, so the 20-minute aim is
-still missed.
+steps in 22.1 minutes, against 25.8 minutes in sequence on r13's commit. On
+its default cores (flow on eight threads on cores 7 to 14, function steps
+on cores 0 to 6) and an otherwise idle machine, commit 2092741 passed 8 of 8
+in 19.3 minutes, within the 20-minute aim. Global placement takes about 15
+minutes of it.
 
 6 Not run or not met
 ====================
 
 - The clock spread target at ss (0.754 ns against 0.3 ns) is missed and
   listed in signoff/pending under clock_spread. A second balance on the
-  extraction was not tried.
+  extraction was not tried. Within a tap the registers spread over about
+  0.23 ns at ss (r13), which leaves about 0.07 ns of the target for the
+  differences between taps.
 - The sign-off of r13eco2 was stopped before DRC and LVS, once r13eco3 was
   under way.
-- CI was not timed on the default cores (flow on cores 7 to 14), which r14
-  occupied.
 - The pin positions of the integration notes were not measured again.
 
 .. figure:: r14/routed.png

@@ -72,7 +72,10 @@ in signoff/pending:
 - The core_clk arrival spread at ss, 0.754 ns against the specification's
   0.3 ns, measured by the project's clock check. It lies between taps that
   were balanced on placement estimates. Three attempts stand behind it (r12,
-  r13a, r13). A second balance on the extraction was not tried.
+  r13a, r13). A second balance on the extraction was not tried. Within a
+  tap the registers already spread over about 0.23 ns at ss (r13 record,
+  section 2), so the tap means would have to agree to about 0.07 ns, where
+  the tree's balance adds a stage only to a tap early by over 0.15 ns.
 
 `make signoff` rebuilds every stage to GDS, runs two rounds of the ECO stage
 on the flow's result, each on an extraction by the sign-off's rules, runs
@@ -101,8 +104,8 @@ Open rows of signoff/pending, each with its figure:
   0.277 ns at ff meets it.
 
 Not run: a second clock balance on the extraction. CI (`make ci` in a clean
-clone with an empty HOME, on seven cores beside the release run) passed 8
-of 8 steps in 22.1 minutes, over its 20-minute aim; most of it is global
+clone of commit 2092741 with an empty HOME, on its default cores) passed 8
+of 8 steps in 19.3 minutes, within its 20-minute aim; most of it is global
 placement, beside which the function steps now run.
 
 ## Layout of the repository
