@@ -160,7 +160,7 @@ steps beside the layout steps. With the flow on four threads on cores 0 to
 steps in 22.1 minutes, against 25.8 minutes in sequence on r13's commit. On
 its default cores (flow on eight threads on cores 7 to 14, function steps
 on cores 0 to 6) and an otherwise idle machine, commit 2092741 passed 8 of 8
-in 19.3 minutes, within the 20-minute aim. Global placement takes about 15
+in 19.3 minutes, within the 20-minute aim. Global placement takes 14
 minutes of it.
 
 6 Not run or not met
