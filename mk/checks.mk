@@ -146,6 +146,18 @@ check-clocks: check-database | $(CHECKS_DIR)
 	done; \
 	exit $$status
 
+# Arrival spread between the taps and within them, at the slow and the
+# fast corner, for the run records. It reports and judges nothing.
+.PHONY: clock-tap-spread
+clock-tap-spread: check-database | $(CHECKS_DIR)
+	@for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  test -f $(CLOCK_PARASITICS)/$$corner.spef || { echo "FAIL no extraction $(CLOCK_PARASITICS)/$$corner.spef"; exit 1; }; \
+	  $(CHECK_ENV) TAP_SPREAD_CORNER=sky130_fd_sc_hd__$$corner TAP_SPREAD_ODB=$(abspath $(DB)) \
+	    TAP_SPREAD_SPEF=$(abspath $(CLOCK_PARASITICS))/$$corner.spef \
+	    TAP_SPREAD_SDC=$(CURDIR)/constraints/appleby_maps_func.sdc \
+	    $(CHECK_OPENROAD) scripts/clock_tap_spread.tcl 2>&1 | grep '^clock_tap_spread' || exit 1; \
+	done
+
 # The check must refuse a placed database, which has no tree, and a tree
 # against a clock slew limit that it cannot meet.
 CLOCK_NO_TREE_DB ?= $(wildcard $(CHECK_RESULTS)/3_5_place_dp.odb)

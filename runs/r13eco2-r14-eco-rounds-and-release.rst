@@ -168,9 +168,18 @@ minutes of it.
 
 - The clock spread target at ss (0.754 ns against 0.3 ns) is missed and
   listed in signoff/pending under clock_spread. A second balance on the
-  extraction was not tried. Within a tap the registers spread over about
-  0.23 ns at ss (r13), which leaves about 0.07 ns of the target for the
-  differences between taps.
+  extraction was not tried. ``make clock-tap-spread`` on r14 (DB and
+  CLOCK_PARASITICS of the clone) splits the spread between and within the
+  312 taps::
+
+     clock_tap_spread: tap means 3.917 to 4.610 ns, 0.694 ns apart
+     clock_tap_spread: within a tap -0.148 to +0.160 ns of its mean, 0.307 ns with every tap mean equal
+
+  At ff the same figures are 0.254 and 0.117 ns. A balance of the taps
+  alone would therefore leave 0.307 ns at ss, over the target, and the
+  leaf drivers would need a balance of their own. The r13 record's -0.14
+  to +0.09 ns within a tap was narrower than this measure of every
+  register.
 - The sign-off of r13eco2 was stopped before DRC and LVS, once r13eco3 was
   under way.
 - The pin positions of the integration notes were not measured again.

@@ -72,10 +72,11 @@ in signoff/pending:
 - The core_clk arrival spread at ss, 0.754 ns against the specification's
   0.3 ns, measured by the project's clock check. It lies between taps that
   were balanced on placement estimates. Three attempts stand behind it (r12,
-  r13a, r13). A second balance on the extraction was not tried. Within a
-  tap the registers already spread over about 0.23 ns at ss (r13 record,
-  section 2), so the tap means would have to agree to about 0.07 ns, where
-  the tree's balance adds a stage only to a tap early by over 0.15 ns.
+  r13a, r13). A second balance on the extraction was not tried. The tap
+  means lie 0.694 ns apart at ss, but the registers under one tap lie
+  -0.148 to +0.160 ns from its mean (`make clock-tap-spread` on r14), so
+  with every tap mean equal the spread would still be 0.307 ns. Meeting the
+  target needs a balance below the taps as well.
 
 `make signoff` rebuilds every stage to GDS, runs two rounds of the ECO stage
 on the flow's result, each on an extraction by the sign-off's rules, runs
@@ -89,8 +90,8 @@ failed.
 Release 1.0 is the routed database of run r14, built by `make signoff` from
 a clean checkout of commit 0d81d99 on eight pinned threads (cores 7 to 14;
 the own checks on three). The records, views and notes from it landed in
-the commits after, which change no script of the flow, the ECO or the
-checks. The block is **not signed off**, because one own check fails.
+the commits after, which change no script that `make signoff` runs (one
+adds the report `make clock-tap-spread`). The block is **not signed off**, because one own check fails.
 
 | Step | Command | Verdict | Wall time |
 |---|---|---|---|
@@ -149,6 +150,7 @@ results folder), `make signoff-eco` (both rounds of `make signoff`),
 `make model-check`, `make check-place`, `make check-floorplan`,
 `make check-cells`, `make selftest`, the own checks
 `make check-scan check-xprop check-sram-slew check-clocks checks-selftest`,
+`make clock-tap-spread` (core_clk spread between and within the taps),
 `make stage-report STAGE=...`, `make picture`, and `make signoff` for the
 whole sign-off (outside CI). FLOW_VARIANT names another results folder for a
 trial run.
