@@ -146,8 +146,9 @@ check-clocks: check-database | $(CHECKS_DIR)
 	done; \
 	exit $$status
 
-# Arrival spread between the taps and within them, at the slow and the
-# fast corner, for the run records. It reports and judges nothing.
+# Arrival spread between the taps and within them over the clock check's
+# pins, with the taps and leaf drivers furthest from the mean, at the slow
+# and the fast corner. It judges nothing: no figure is held to a limit.
 .PHONY: clock-tap-spread
 clock-tap-spread: check-database | $(CHECKS_DIR)
 	@for corner in ss_100C_1v60 ff_n40C_1v95; do \
@@ -157,6 +158,24 @@ clock-tap-spread: check-database | $(CHECKS_DIR)
 	    TAP_SPREAD_SDC=$(CURDIR)/constraints/appleby_maps_func.sdc \
 	    $(CHECK_OPENROAD) scripts/clock_tap_spread.tcl 2>&1 | grep '^clock_tap_spread' || exit 1; \
 	done
+
+# core_clk arrival of every clock pin of the clock check split into trunk,
+# feed, spine, tap and leaf stages, with tables by tap and split half, at
+# one corner. It judges nothing. An empty CLOCK_STAGES_SPEF times an
+# unrouted database on the flow's placement estimates.
+CLOCK_STAGES_CORNER ?= ss_100C_1v60
+CLOCK_STAGES_SPEF   ?= $(wildcard $(CLOCK_PARASITICS)/$(CLOCK_STAGES_CORNER).spef)
+CLOCK_STAGES_REPORT ?= $(CHECKS_DIR)/clock_stages.$(CLOCK_STAGES_CORNER).rpt
+
+.PHONY: clock-stages
+clock-stages: check-database
+	@mkdir -p $(dir $(CLOCK_STAGES_REPORT))
+	@$(CHECK_ENV) CLOCK_STAGES_ODB=$(abspath $(DB)) CLOCK_STAGES_CORNER=$(CLOCK_STAGES_CORNER) \
+	  CLOCK_STAGES_SPEF=$(if $(CLOCK_STAGES_SPEF),$(abspath $(CLOCK_STAGES_SPEF))) \
+	  CLOCK_STAGES_LAYER_RC=$(CURDIR)/flow/layer_rc.tcl \
+	  CLOCK_STAGES_SDC=$(CURDIR)/constraints/appleby_maps_func.sdc \
+	  CLOCK_STAGES_REPORT=$(abspath $(CLOCK_STAGES_REPORT)) \
+	  $(CHECK_OPENROAD) scripts/clock_stages.tcl 2>&1 | grep '^clock_stages'
 
 # The check must refuse a placed database, which has no tree, and a tree
 # against a clock slew limit that it cannot meet.

@@ -69,6 +69,10 @@ of each corner (make check-clocks) gave::
 Insertion at ss is within the 5.0 ns target and the spread at ff within
 0.3 ns. The spread at ss is not. Within a tap the registers' arrivals stay
 within -0.14 to +0.09 ns of the tap's mean, and within a leaf within 4 ps.
+(These two figures grouped each leaf driver behind a clkbuf_8 pad as a tap
+of its own. Grouped by the clock_tap cell above every clock pin of the
+clock check, as make clock-tap-spread does, the same layout gives -0.148 to
++0.161 ns within a tap. See the record of runs r15a to r15.)
 The spread lies between taps: their means run from 3.92 to 4.67 ns (4.02 to
 4.50 ns from the 5th to the 95th percentile). The taps were sized and
 padded on placement estimates, and the extraction moves them apart by up to

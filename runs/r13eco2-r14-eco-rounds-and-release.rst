@@ -178,8 +178,11 @@ minutes of it.
   At ff the same figures are 0.254 and 0.117 ns. A balance of the taps
   alone would therefore leave 0.307 ns at ss, over the target, and the
   leaf drivers would need a balance of their own. The r13 record's -0.14
-  to +0.09 ns within a tap was narrower than this measure of every
-  register.
+  to +0.09 ns within a tap was narrower than this measure because it took
+  each padded leaf driver as a tap of its own. This report looked at the
+  flops alone (8,246 pins under 312 taps). Over the clock check's 8,266
+  pins under 317 taps the figures are 3.925 to 4.621 ns between tap means
+  and -0.148 to +0.161 ns within a tap (record of runs r15a to r15).
 - The sign-off of r13eco2 was stopped before DRC and LVS, once r13eco3 was
   under way.
 - The pin positions of the integration notes were not measured again.
