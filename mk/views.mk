@@ -194,3 +194,33 @@ views-selftest:
 	  $(VIEWS_WORK)/figures_block_func_ss_100C_1v60.tsv --table $(VIEWS_SELFTEST)/table.txt > $(VIEWS_SELFTEST)/model.log
 	grep -q '^FAIL func ss_100C_1v60 request setup' $(VIEWS_SELFTEST)/model.log
 	@echo "views-selftest: the broken abstract, GDS, constraints and model figures were rejected"
+
+# ===========================================================================
+# Reports on the final database
+# ===========================================================================
+# Neither report is part of make views, which empties the views folder, so
+# both run after it.
+.PHONY: views-pins views-slack
+
+# Pins by group of the integration notes' pin table, centres in um
+VIEWS_PINS = $(VIEWS_DIR)/appleby_maps_pins.txt
+
+views-pins:
+	@test -s $(VIEWS_ODB) || { echo "views-pins: no routed database $(VIEWS_ODB)"; exit 1; }
+	mkdir -p $(VIEWS_DIR)
+	VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_PINS=$(abspath $(VIEWS_PINS)) $(VIEWS_OPENROAD) flow/views_pins.tcl
+
+# Worst slack of each view SDC read back on the hand-off alone, beside the
+# sign-off's figure for the same mode and corner. The two pick the port
+# budgets' reference register apart, so they can differ slightly. The
+# report fails on a figure missing from either side and on a sign-off of
+# another database than the views'.
+VIEWS_SIGNOFF ?= $(BUILD)/signoff/appleby_maps
+VIEWS_SLACK    = $(VIEWS_DIR)/appleby_maps_slack.txt
+
+
+views-slack:
+	@test -s $(VIEWS_SIGNOFF)/report.json || { echo "views-slack: no sign-off report $(VIEWS_SIGNOFF)/report.json"; exit 1; }
+	@test -s $(VIEWS_DIR)/SOURCE || { echo "views-slack: no views in $(VIEWS_DIR), run make views first"; exit 1; }
+	$(VIEWS_PIN) $(PYTHON) flow/views_slack.py $(VIEWS_SIGNOFF)/report.json $(VIEWS_DIR)/SOURCE $(VIEWS_SLACK) \
+	  $(foreach mode,func shift,$(VIEWS_WORK)/reread_$(mode).log)
