@@ -52,13 +52,13 @@ signoff-function:
 signoff-early:
 	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out $(SIGNOFF_DIR)/early -j $(NUM_CORES)
 
-# The whole sign-off: every stage to GDS, two rounds of the ECO stage on
-# the flow's result, the command, then the project's own checks on the
-# final layout. It takes hours, so it is not part of CI. The second ECO
-# round repairs what the first round's new nets show once extracted (run
-# r13eco2: 5 pins over the slew limit, all on nets that the first round
-# had timed on estimates). The final block is in the results folder
-# FINAL_VARIANT.
+# The whole sign-off: every stage to GDS, the clock balance on the routed
+# block (mk/eco.mk), two rounds of the ECO stage on its result, the
+# command, then the project's own checks on the final layout. It takes
+# hours, so it is not part of CI. The second ECO round repairs what the
+# first round's new nets show once extracted (run r13eco2: 5 pins over the
+# slew limit, all on nets that the first round had timed on estimates).
+# The final block is in the results folder FINAL_VARIANT.
 FINAL_VARIANT ?= eco
 ECO_FIRST     := eco_1
 FINAL_DB       = $(RESULTS)/6_final.odb
@@ -69,17 +69,20 @@ FINAL_DB       = $(RESULTS)/6_final.odb
 # The chain report and the placed database of the own checks are the flow's.
 signoff: kit
 	$(MAKE) --no-print-directory finish
-	$(MAKE) --no-print-directory signoff-eco
+	$(MAKE) --no-print-directory clock-balance
+	$(MAKE) --no-print-directory signoff-eco ECO_START=$$(cat $(BALANCE_RESULT))
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run FLOW_VARIANT=$(FINAL_VARIANT) || status=1; \
 	$(MAKE) --no-print-directory -k signoff-own FLOW_VARIANT=$(FINAL_VARIANT) \
 	  SCAN_CHAINS=$(REPORTS)/scan_chains.txt CLOCK_NO_TREE_DB=$(RESULTS)/3_5_place_dp.odb || status=1; \
 	exit $$status
 
+ECO_START ?= $(FLOW_VARIANT)
+
 signoff-eco: kit
-	$(MAKE) --no-print-directory eco-parasitics ECO_FROM=$(FLOW_VARIANT) ECO_EXTRACTION=$(BUILD)/eco_extraction/$(FLOW_VARIANT)
-	$(MAKE) --no-print-directory eco ECO_FROM=$(FLOW_VARIANT) ECO_VARIANT=$(ECO_FIRST) \
-	  ECO_PARASITICS=$(BUILD)/eco_extraction/$(FLOW_VARIANT)
+	$(MAKE) --no-print-directory eco-parasitics ECO_FROM=$(ECO_START) ECO_EXTRACTION=$(BUILD)/eco_extraction/$(ECO_START)
+	$(MAKE) --no-print-directory eco ECO_FROM=$(ECO_START) ECO_VARIANT=$(ECO_FIRST) \
+	  ECO_PARASITICS=$(BUILD)/eco_extraction/$(ECO_START)
 	$(MAKE) --no-print-directory eco-parasitics ECO_FROM=$(ECO_FIRST) ECO_EXTRACTION=$(BUILD)/eco_extraction/$(ECO_FIRST)
 	$(MAKE) --no-print-directory eco ECO_FROM=$(ECO_FIRST) ECO_VARIANT=$(FINAL_VARIANT) \
 	  ECO_PARASITICS=$(BUILD)/eco_extraction/$(ECO_FIRST)

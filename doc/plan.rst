@@ -430,6 +430,31 @@ of wire. Leaf drivers are sized last (clkbuf_8, 4 or 2, and sdlclkp_4 or
 balance is timed at ss on placement estimates with the wire parasitics of
 each corner fitted to the sign-off extraction.
 
+The routed block does not keep that balance. The estimates do not follow
+the routed spine wires, whose delay after extraction differs by spine half
+by up to 0.3 ns, so the routed tree is balanced again on the sign-off
+extraction before the ECO rounds. Each round times the routed block at ss
+and takes the mean arrival of each leaf driver's pins, which lie within
+6 ps of one another. The latest leaf driver of the first round sets the
+window, which is 0.2 ns wide and ends at its mean, and later rounds keep
+it. Stages are added from the top down, in front of the spine splits, then
+the taps, then the leaf drivers. Each node takes the least delay that any
+of its leaf drivers still needs to reach the middle of the window, so that
+no leaf driver is pushed past its end, and a node that needs less than
+0.1 ns gets none. A node's stages are one to three clock buffers (clkbuf_8,
+4 or 2) beside it. Their delay is read from the Liberty tables at the
+node's timed input slew and the load of the next stage, less what the node
+itself gains from the sharper slew and less 0.03 ns, the mean error of the
+first trial round. Where the leaf drivers of a node with stages of an
+earlier round lie mostly more than 0.02 ns past the window, those stages
+are replaced. The stages are legalised with every existing cell locked,
+and only the changed clock nets are routed again, on met2 to met4 like
+every clock net. The next round extracts the result again. Rounds repeat
+until the spread at ss is within 0.26 ns, which leaves 0.04 ns of the
+target for the ECO rounds, and a block still over it after four rounds
+stops the sign-off. The ECO rounds then repair hold and slew against the
+balanced tree.
+
 Table 10 gives the targets of the tree, which the project's clock check
 judges on the routed block with the sign-off extraction of each corner.
 

@@ -15,6 +15,7 @@ ECO_ROUTE_ITERATIONS ?= 20
 ECO_ROUTE_PASSES     ?= 3
 ECO_ANTENNA_ROUNDS   ?= 3
 ECO_ACCESS_ATTEMPTS  ?= 5
+ECO_FINISH           ?= do-6_report do-gds
 ECO_RESULTS           = $(FLOW_DIR)/results/sky130hd/appleby_maps/$(ECO_VARIANT)
 ECO_REPORTS           = $(FLOW_DIR)/reports/sky130hd/appleby_maps/$(ECO_VARIANT)
 
@@ -29,13 +30,20 @@ ECO_ENV = KIT_DIR=$(CURDIR)/$(KIT_DIR) PROJECT_SDC=$(abspath $(ECO_SDC)) \
           FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8"
 
 eco: $(KIT_STAMP)
+	$(MAKE) --no-print-directory eco-prepare
+	$(ECO_ENV) $(PIN) openroad -no_init -exit -threads $(NUM_CORES) flow/eco.tcl 2>&1 | tee $(ECO_REPORTS)/eco.log
+	$(MAKE) --no-print-directory eco-finish
+
+eco-prepare:
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(FLOW_DIR)/logs/sky130hd/appleby_maps/$(ECO_VARIANT)
 	test -f $(ECO_PARASITICS)/ss_100C_1v60.spef && test -f $(ECO_PARASITICS)/ff_n40C_1v95.spef
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_route-failed.odb
 	cp $(FLOW_DIR)/results/sky130hd/appleby_maps/$(ECO_FROM)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_DIR)/results/sky130hd/appleby_maps/$(ECO_FROM)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	rm -f $(ECO_RESULTS)/eco_placed.odb $(ECO_RESULTS)/eco_access_nets.txt
-	$(ECO_ENV) $(PIN) openroad -no_init -exit -threads $(NUM_CORES) flow/eco.tcl 2>&1 | tee $(ECO_REPORTS)/eco.log
+	rm -f $(ECO_RESULTS)/eco_placed.odb $(ECO_RESULTS)/eco_access_nets.txt $(ECO_RESULTS)/balanced
+
+# Routing, fill and the flow's last stage, from eco_placed.odb
+eco-finish:
 	test -f $(ECO_RESULTS)/eco_placed.odb
 	@for attempt in $$(seq $(ECO_ACCESS_ATTEMPTS)); do \
 	  echo "eco: routing attempt $$attempt"; \
@@ -46,8 +54,58 @@ eco: $(KIT_STAMP)
 	done; \
 	echo "eco: pin access failed in $(ECO_ACCESS_ATTEMPTS) attempts"; exit 1
 	test -f $(ECO_RESULTS)/6_1_fill.odb
-	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) $(ECO_FINISH)
 	$(MAKE) --no-print-directory eco-report ECO_VARIANT=$(ECO_VARIANT)
+
+# ---------------------------------------------------------------------------
+# Clock balance on the routed block
+# ---------------------------------------------------------------------------
+# Round N times FLOW_VARIANT (or round N-1's result) at ss on the sign-off
+# extraction and, while the core_clk spread is over BALANCE_GOAL, adds
+# delay stages (flow/clock_balance.tcl) and routes them, into the results
+# folder clock_N. The window's end, the latest leaf driver's mean arrival,
+# is taken in the first round and kept, so that stages which overshoot it
+# are replaced rather than followed. The name of the first folder within the goal is written
+# to BALANCE_RESULT for the ECO rounds. A block still over the goal after
+# BALANCE_ROUNDS rounds fails the target.
+BALANCE_ROUNDS ?= 4
+BALANCE_GOAL   ?= 0.26
+BALANCE_LATEST ?= 0
+BALANCE_RESULT  = $(BUILD)/clock_balance/$(FLOW_VARIANT).txt
+
+.PHONY: clock-balance clock-balance-round eco-prepare eco-finish
+clock-balance: $(KIT_STAMP)
+	mkdir -p $(dir $(BALANCE_RESULT))
+	rm -f $(BALANCE_RESULT)
+	@from=$(FLOW_VARIANT); \
+	latest=$(BALANCE_LATEST); \
+	for round in $$(seq $$(( $(BALANCE_ROUNDS) + 1 ))); do \
+	  variant=clock_$$round; \
+	  $(MAKE) --no-print-directory eco-parasitics ECO_FROM=$$from ECO_EXTRACTION=$(BUILD)/eco_extraction/$$from || exit 1; \
+	  $(MAKE) --no-print-directory eco-prepare ECO_FROM=$$from ECO_VARIANT=$$variant \
+	    ECO_PARASITICS=$(BUILD)/eco_extraction/$$from || exit 1; \
+	  $(MAKE) --no-print-directory -s ECO_FROM=$$from ECO_VARIANT=$$variant BALANCE_LATEST=$$latest \
+	    ECO_PARASITICS=$(BUILD)/eco_extraction/$$from clock-balance-round || exit 1; \
+	  if test -f $(FLOW_DIR)/results/sky130hd/appleby_maps/$$variant/balanced; then \
+	    echo $$from > $(BALANCE_RESULT); \
+	    echo "clock-balance: $$from is within $(BALANCE_GOAL) ns"; \
+	    exit 0; \
+	  fi; \
+	  if test $$round -gt $(BALANCE_ROUNDS); then \
+	    echo "clock-balance: FAIL, $$from is over $(BALANCE_GOAL) ns after $(BALANCE_ROUNDS) rounds"; \
+	    exit 1; \
+	  fi; \
+	  $(MAKE) --no-print-directory eco-finish ECO_FROM=$$from ECO_VARIANT=$$variant \
+	    ECO_PARASITICS=$(BUILD)/eco_extraction/$$from ECO_FINISH=do-6_report || exit 1; \
+	  latest=$$(cat $(FLOW_DIR)/reports/sky130hd/appleby_maps/$$variant/balance_latest.txt) || exit 1; \
+	  from=$$variant; \
+	done
+
+clock-balance-round:
+	$(ECO_ENV) BALANCE_GOAL=$(BALANCE_GOAL) BALANCE_LATEST=$(BALANCE_LATEST) \
+	  BALANCE_SDC=$(CURDIR)/constraints/appleby_maps_func.sdc PYTHON=$(PYTHON) PROJECT_DIR=$(CURDIR) \
+	  $(PIN) openroad -no_init -exit -threads $(NUM_CORES) flow/clock_balance.tcl 2>&1 | tee $(ECO_REPORTS)/balance.log
+	test -f $(ECO_RESULTS)/eco_placed.odb -o -f $(ECO_RESULTS)/balanced
 
 # Extraction of ECO_FROM at the slow and the fast corner, by the sign-off's
 # rules (flow/views_extract.tcl), for make signoff

@@ -1,0 +1,284 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# clock_balance_plan.py : delay stages for one clock balance round
+# ---------------------------------------------------------------------------
+import argparse
+import bisect
+import collections
+import itertools
+import re
+import statistics
+import sys
+
+STAGE_KINDS = ["sky130_fd_sc_hd__clkbuf_8", "sky130_fd_sc_hd__clkbuf_4", "sky130_fd_sc_hd__clkbuf_2"]
+INVERTING = re.compile(r"__(clk)?inv_\d+$")
+WIRE_CAP_PER_UM = 0.00021
+ADJACENT_UM = 15.0
+
+# Measured less the modelled delay of one node's stages, from the first
+# round on run r14: -0.017 to -0.041 ns by kind, about -0.03 ns for one or
+# two stages.
+CORRECTION = -0.03
+
+
+# ===========================================================================
+# Liberty tables
+# ===========================================================================
+class Liberty:
+    def __init__(self, path):
+        self.text = open(path).read()
+        self.cells = {}
+
+    def cell(self, name):
+        if name in self.cells:
+            return self.cells[name]
+        start = self.text.find('cell ("%s")' % name)
+        if start < 0:
+            sys.exit("clock_balance_plan: FAIL no cell %s in the Liberty file" % name)
+        end = self.text.find('\n    cell (', start + 10)
+        body = self.text[start:end if end > 0 else None]
+        tables = {}
+        for kind in ("cell_rise", "cell_fall", "rise_transition", "fall_transition"):
+            match = re.search(kind + r'\s*\("[^"]*"\)\s*\{\s*index_1\s*\("([^"]*)"\);\s*'
+                              r'index_2\s*\("([^"]*)"\);\s*values\s*\((.*?)\);', body, re.S)
+            if match is None:
+                tables[kind] = None
+                continue
+            slews = [float(value) for value in match.group(1).split(",")]
+            loads = [float(value) for value in match.group(2).split(",")]
+            rows = [[float(value) for value in row.split(",")] for row in re.findall(r'"([^"]*)"', match.group(3))]
+            tables[kind] = (slews, loads, rows)
+        caps = {}
+        for pin, cap in re.findall(r'pin \("(\w+)"\)\s*\{[^{}]*?capacitance\s*:\s*([0-9.eE+-]+);', body):
+            caps[pin] = float(cap)
+        self.cells[name] = (tables, caps)
+        return self.cells[name]
+
+    def lookup(self, name, kind, slew, load):
+        table = self.cell(name)[0][kind]
+        if table is None:
+            sys.exit("clock_balance_plan: FAIL no %s table for %s" % (kind, name))
+        slews, loads, rows = table
+
+        def bracket(axis, value):
+            upper = max(1, min(len(axis) - 1, bisect.bisect(axis, value)))
+            return upper - 1, upper, (value - axis[upper - 1]) / (axis[upper] - axis[upper - 1])
+
+        low_s, high_s, u = bracket(slews, slew)
+        low_l, high_l, w = bracket(loads, load)
+        return (rows[low_s][low_l] * (1 - u) * (1 - w) + rows[high_s][low_l] * u * (1 - w)
+                + rows[low_s][high_l] * (1 - u) * w + rows[high_s][high_l] * u * w)
+
+    def pin_cap(self, name, pin):
+        caps = self.cell(name)[1]
+        return caps.get(pin, 0.002)
+
+
+def arc(edge_in, master):
+    # Output edge and table names of a clock cell for an input edge
+    edge_out = edge_in
+    if INVERTING.search(master):
+        edge_out = "fall" if edge_in == "rise" else "rise"
+    return edge_out, "cell_" + edge_out, edge_out + "_transition"
+
+
+# ===========================================================================
+# Tree
+# ===========================================================================
+def read_tree(nodes_path, sinks_path):
+    nodes = {}
+    for line in open(nodes_path):
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] == "inst":
+            continue
+        (inst, master, in_pin, parent, role, x, y, in_rise, in_fall, out_rise, out_fall,
+         slew_rise, slew_fall, balance) = fields
+        nodes[inst] = dict(inst=inst, master=master, in_pin=in_pin, parent=parent, role=role,
+                           x=float(x), y=float(y), arrival={"rise": float(in_rise), "fall": float(in_fall)},
+                           out={"rise": float(out_rise), "fall": float(out_fall)},
+                           slew={"rise": float(slew_rise), "fall": float(slew_fall)}, balance=int(balance),
+                           leaves=[])
+    sinks = collections.defaultdict(list)
+    for line in open(sinks_path):
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] == "pin":
+            continue
+        pin, leaf, arrival = fields
+        if leaf not in nodes:
+            sys.exit("clock_balance_plan: FAIL sink %s has no leaf driver in the tree" % pin)
+        sinks[leaf].append(float(arrival))
+    return nodes, sinks
+
+
+def ancestors(nodes, inst):
+    chain = []
+    while inst:
+        chain.append(inst)
+        inst = nodes[inst]["parent"]
+        if len(chain) > 60:
+            sys.exit("clock_balance_plan: FAIL clock path above %s does not end" % chain[0])
+    return chain
+
+
+# ===========================================================================
+# Delay of a chain of stages in front of a node
+# ===========================================================================
+def node_load(liberty, node, edge_in):
+    # Load that matches the node's timed delay at its timed input slew
+    edge_out, delay_table, slew_table = arc(edge_in, node["master"])
+    measured = node["out"][edge_out] - node["arrival"][edge_in]
+    if node["out"][edge_out] > 6.25 and node["arrival"][edge_in] < 6.25:
+        measured -= 6.25
+    if node["arrival"][edge_in] > 6.25 and node["out"][edge_out] < 6.25:
+        measured += 6.25
+    slew = node["slew"][edge_in]
+    low, high = 0.0005, 0.12
+    for _ in range(40):
+        middle = (low + high) / 2
+        if liberty.lookup(node["master"], delay_table, slew, middle) < measured:
+            low = middle
+        else:
+            high = middle
+    return (low + high) / 2
+
+
+def chain_delay(liberty, node, edge_in, load, stages):
+    # Added delay of stages beside the node
+    slew = node["slew"][edge_in]
+    edge = edge_in
+    total = 0.0
+    for index, kind in enumerate(stages):
+        if index + 1 < len(stages):
+            next_cap = liberty.pin_cap(stages[index + 1], "A")
+        else:
+            next_cap = liberty.pin_cap(node["master"], node["in_pin"])
+        stage_load = next_cap + WIRE_CAP_PER_UM * ADJACENT_UM
+        edge_out, delay_table, slew_table = arc(edge, kind)
+        total += liberty.lookup(kind, delay_table, slew, stage_load)
+        slew = liberty.lookup(kind, slew_table, slew, stage_load)
+        edge = edge_out
+    edge_out, delay_table, slew_table = arc(edge_in, node["master"])
+    total += liberty.lookup(node["master"], delay_table, slew, load)
+    total -= liberty.lookup(node["master"], delay_table, node["slew"][edge_in], load)
+    return total + CORRECTION
+
+
+def options(liberty, node, edge_in, load):
+    found = []
+    for count in (1, 2, 3):
+        for kinds in itertools.combinations_with_replacement(STAGE_KINDS, count):
+            found.append((chain_delay(liberty, node, edge_in, load, list(kinds)), list(kinds)))
+    found.sort(key=lambda option: option[0])
+    return found
+
+
+# ===========================================================================
+# Plan
+# ===========================================================================
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--nodes", required=True)
+    parser.add_argument("--sinks", required=True)
+    parser.add_argument("--plan", required=True)
+    parser.add_argument("--latest", type=float, default=0.0,
+                        help="leaf mean arrival that the balance aims just below; 0 takes the latest leaf")
+    parser.add_argument("--latest-file", required=True)
+    parser.add_argument("--window", type=float, default=0.20)
+    parser.add_argument("--smallest", type=float, default=0.10)
+    parser.add_argument("--tolerance", type=float, default=0.02)
+    args = parser.parse_args()
+
+    liberty = Liberty(args.liberty)
+    nodes, sinks = read_tree(args.nodes, args.sinks)
+    means = {leaf: sum(values) / len(values) for leaf, values in sinks.items()}
+    latest = args.latest if args.latest > 0 else max(means.values())
+    target = latest - args.window / 2
+    with open(args.latest_file, "w") as handle:
+        handle.write("%.4f\n" % latest)
+    print("clock_balance_plan: %d leaf drivers, means %.3f to %.3f ns, aim %.3f ns, window %.3f to %.3f ns"
+          % (len(means), min(means.values()), max(means.values()), target, target - args.window / 2, latest))
+
+    # Levels: split, tap, leaf. Each node takes the least need of its leaves.
+    need = {leaf: target - mean for leaf, mean in means.items()}
+    members = collections.defaultdict(list)
+    for leaf in means:
+        for inst in ancestors(nodes, leaf):
+            if nodes[inst]["role"] in ("split", "tap") or inst == leaf:
+                members[inst].append(leaf)
+
+    # Rising edge at every leaf output; input edge by parity down from it
+    def input_edge(inst):
+        edge = "rise"
+        for above in ancestors(nodes, inst):
+            edge_in = edge
+            if INVERTING.search(nodes[above]["master"]):
+                edge_in = "fall" if edge == "rise" else "rise"
+            if above == inst:
+                return edge_in
+            edge = edge_in
+        return edge
+
+    plan = []
+    predicted = dict(need)
+    added = collections.Counter()
+    replaced = 0
+    for role in ("split", "tap", "leaf"):
+        for inst, leaves in sorted(members.items()):
+            node = nodes[inst]
+            if (role == "leaf") != (inst in means) or (role != "leaf" and node["role"] != role):
+                continue
+            edge_in = input_edge(inst)
+            load = node_load(liberty, node, edge_in)
+
+            # Stages of an earlier round that carry most of the node's leaf
+            # drivers past the window come out, and the node is planned
+            # again without them. One late leaf driver under a tap or a
+            # split is left to the noise of routing, not to the node.
+            chain = []
+            above = node["parent"]
+            while above and nodes[above]["balance"]:
+                chain.insert(0, above)
+                above = nodes[above]["parent"]
+            old = 0.0
+            if chain and statistics.median(predicted[leaf] for leaf in leaves) < -(args.window / 2 + args.tolerance):
+                top = nodes[chain[0]]
+                old = node["arrival"][edge_in] - top["arrival"][edge_in]
+                old += liberty.lookup(node["master"], arc(edge_in, node["master"])[1], node["slew"][edge_in], load)
+                old -= liberty.lookup(node["master"], arc(edge_in, node["master"])[1], top["slew"][edge_in], load)
+                for leaf in leaves:
+                    predicted[leaf] += old
+                node = dict(node, slew=top["slew"])
+                replaced += 1
+            else:
+                chain = []
+
+            least = min(predicted[leaf] for leaf in leaves)
+            stages = []
+            delay = 0.0
+            if least >= args.smallest:
+                choices = [option for option in options(liberty, node, edge_in, load)
+                           if option[0] <= least + args.window / 2]
+                if choices:
+                    delay, stages = min(choices, key=lambda option: abs(option[0] - least))
+            if not stages and not chain:
+                continue
+            plan.append((inst, node["in_pin"], delay, stages, chain))
+            added[role] += len(stages)
+            for leaf in leaves:
+                predicted[leaf] -= delay
+
+    arrivals = [target - value for value in predicted.values()]
+    print("clock_balance_plan: %d stages at splits, %d at taps, %d at leaf drivers, %d nodes planned again" %
+          (added["split"], added["tap"], added["leaf"], replaced))
+    print("clock_balance_plan: predicted leaf means %.3f to %.3f ns, spread %.3f ns" %
+          (min(arrivals), max(arrivals), max(arrivals) - min(arrivals)))
+    with open(args.plan, "w") as handle:
+        for inst, pin, delay, stages, chain in plan:
+            handle.write("%s\t%s\t%.4f\t%s\t%s\n" % (inst, pin, delay,
+                                                      " ".join(stages),
+                                                      " ".join(chain)))
+
+
+if __name__ == "__main__":
+    main()
