@@ -69,9 +69,10 @@ FINAL_DB       = $(RESULTS)/6_final.odb
 # The chain report and the placed database of the own checks are the flow's.
 signoff: kit
 	$(MAKE) --no-print-directory finish
-	$(MAKE) --no-print-directory clock-balance
-	$(MAKE) --no-print-directory signoff-eco ECO_START=$$(cat $(BALANCE_RESULT))
 	@status=0; \
+	$(MAKE) --no-print-directory clock-balance || status=1; \
+	test -s $(BALANCE_RESULT) || exit 1; \
+	$(MAKE) --no-print-directory signoff-eco ECO_START=$$(cat $(BALANCE_RESULT)) || exit 1; \
 	$(MAKE) --no-print-directory signoff-run FLOW_VARIANT=$(FINAL_VARIANT) || status=1; \
 	$(MAKE) --no-print-directory -k signoff-own FLOW_VARIANT=$(FINAL_VARIANT) \
 	  SCAN_CHAINS=$(REPORTS)/scan_chains.txt CLOCK_NO_TREE_DB=$(RESULTS)/3_5_place_dp.odb || status=1; \

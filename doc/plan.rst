@@ -435,24 +435,30 @@ the routed spine wires, whose delay after extraction differs by spine half
 by up to 0.3 ns, so the routed tree is balanced again on the sign-off
 extraction before the ECO rounds. Each round times the routed block at ss
 and takes the mean arrival of each leaf driver's pins, which lie within
-6 ps of one another. The latest leaf driver of the first round sets the
-window, which is 0.2 ns wide and ends at its mean, and later rounds keep
-it. Stages are added from the top down, in front of the spine splits, then
-the taps, then the leaf drivers. Each node takes the least delay that any
-of its leaf drivers still needs to reach the middle of the window, so that
-no leaf driver is pushed past its end, and a node that needs less than
-0.1 ns gets none. A node's stages are one to three clock buffers (clkbuf_8,
-4 or 2) beside it. Their delay is read from the Liberty tables at the
-node's timed input slew and the load of the next stage, less what the node
-itself gains from the sharper slew and less 0.03 ns, the mean error of the
-first trial round. Where the leaf drivers of a node with stages of an
-earlier round lie mostly more than 0.02 ns past the window, those stages
-are replaced. The stages are legalised with every existing cell locked,
-and only the changed clock nets are routed again, on met2 to met4 like
-every clock net. The next round extracts the result again. Rounds repeat
-until the spread at ss is within 0.26 ns, which leaves 0.04 ns of the
-target for the ECO rounds, and a block still over it after four rounds
-stops the sign-off. The ECO rounds then repair hold and slew against the
+6 ps of one another. The window is 0.2 ns wide. It ends at the latest leaf
+driver's mean of the first round, or later where a leaf driver without
+stages of its own has moved past that. Stages are added from the top down,
+in front of the spine splits, then the taps, then the leaf drivers. Each
+node takes the least delay that any of its leaf drivers still needs to
+reach the middle of the window, and a node that needs less than 0.1 ns
+gets none. A node's stages are one to three clock buffers (clkbuf_8, 4 or
+2) beside it. Their delay is read from the Liberty tables at the node's
+timed input slew and the load of the next stage, less what the node itself
+gains from the sharper slew and less 0.017 ns, the median error of the
+trial rounds. A stage's input pin also replaces the node's on the net
+above (a clkinv_8 split input is 0.020 pF, a clkbuf_8 input 0.004 pF), so
+the driver of that net changes speed for every leaf driver below it, and
+the plan of each level is repeated with that change until it holds. Where
+most leaf drivers of a node with stages of an earlier round lie more than
+0.02 ns past the window, those stages are replaced. The stages are
+legalised with every existing cell locked, and only the changed clock nets
+are routed again, on met2 to met4 like every clock net. Routing the net
+above a node again can move the node's siblings by up to about 0.1 ns, and
+the next round extracts the result and corrects it. Rounds stop when the
+spread at ss is within 0.26 ns, which leaves 0.04 ns of the target for
+the ECO rounds, or after four rounds. The result with the least spread
+goes on to the ECO rounds, and the sign-off fails at its end if that
+spread is over 0.3 ns. The ECO rounds then repair hold and slew against the
 balanced tree.
 
 Table 10 gives the targets of the tree, which the project's clock check

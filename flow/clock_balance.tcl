@@ -126,9 +126,15 @@ set high [tcl::mathfunc::max {*}$arrivals]
 set spread [expr {$high - $low}]
 puts [format "clock_balance: %d clock pins, arrival %.3f to %.3f ns at ss, spread %.3f ns, goal %.3f ns" \
         [llength $sinks] $low $high $spread $goal]
+set handle [open $reports/balance_spread.txt w]
+puts $handle [format "%.4f" $spread]
+close $handle
 if {$spread <= $goal} {
   puts "clock_balance: within the goal, no change"
   close [open $results/balanced w]
+  exit 0
+}
+if {$::env(BALANCE_MEASURE_ONLY)} {
   exit 0
 }
 

@@ -15,10 +15,9 @@ INVERTING = re.compile(r"__(clk)?inv_\d+$")
 WIRE_CAP_PER_UM = 0.00021
 ADJACENT_UM = 15.0
 
-# Measured less the modelled delay of one node's stages, from the first
-# round on run r14: -0.017 to -0.041 ns by kind, about -0.03 ns for one or
-# two stages.
-CORRECTION = -0.03
+# Measured less the modelled delay of one node's stages beside it, the
+# median of the first trial rounds on run r14
+CORRECTION = -0.017
 
 
 # ===========================================================================
@@ -192,81 +191,128 @@ def main():
     liberty = Liberty(args.liberty)
     nodes, sinks = read_tree(args.nodes, args.sinks)
     means = {leaf: sum(values) / len(values) for leaf, values in sinks.items()}
-    latest = args.latest if args.latest > 0 else max(means.values())
-    target = latest - args.window / 2
+    first = args.latest if args.latest > 0 else max(means.values())
     with open(args.latest_file, "w") as handle:
-        handle.write("%.4f\n" % latest)
+        handle.write("%.4f\n" % first)
+
+    # A late leaf driver without stages of its own cannot be pulled back,
+    # so it moves the window's end.
+    bare = [mean for leaf, mean in means.items() if not nodes[nodes[leaf]["parent"]]["balance"]]
+    latest = max([first] + bare)
+    target = latest - args.window / 2
     print("clock_balance_plan: %d leaf drivers, means %.3f to %.3f ns, aim %.3f ns, window %.3f to %.3f ns"
           % (len(means), min(means.values()), max(means.values()), target, target - args.window / 2, latest))
 
     # Levels: split, tap, leaf. Each node takes the least need of its leaves.
     need = {leaf: target - mean for leaf, mean in means.items()}
     members = collections.defaultdict(list)
+    below = collections.defaultdict(list)
     for leaf in means:
         for inst in ancestors(nodes, leaf):
+            below[inst].append(leaf)
             if nodes[inst]["role"] in ("split", "tap") or inst == leaf:
                 members[inst].append(leaf)
 
-    # Rising edge at every leaf output; input edge by parity down from it
-    def input_edge(inst):
-        edge = "rise"
-        for above in ancestors(nodes, inst):
-            edge_in = edge
-            if INVERTING.search(nodes[above]["master"]):
-                edge_in = "fall" if edge == "rise" else "rise"
-            if above == inst:
-                return edge_in
-            edge = edge_in
-        return edge
+    # The edge that becomes the registers' rising edge arrives within the
+    # first half period.
+    def input_edge(node):
+        return "rise" if node["arrival"]["rise"] < node["arrival"]["fall"] else "fall"
+
+    def chain_above(node):
+        chain = []
+        above = node["parent"]
+        while above and nodes[above]["balance"]:
+            chain.insert(0, above)
+            above = nodes[above]["parent"]
+        return chain
+
+    def decide(inst, leaves, predicted):
+        node = nodes[inst]
+        edge_in = input_edge(node)
+        load = node_load(liberty, node, edge_in)
+
+        # Stages of an earlier round that carry most of the node's leaf
+        # drivers past the window come out, and the node is planned again
+        # without them. One late leaf driver under a tap or a split is left
+        # to the noise of routing, not to the node.
+        chain = chain_above(node)
+        old = 0.0
+        if chain and statistics.median(predicted[leaf] for leaf in leaves) < -(args.window / 2 + args.tolerance):
+            top = nodes[chain[0]]
+            table = arc(edge_in, node["master"])[1]
+            old = node["arrival"][edge_in] - top["arrival"][edge_in]
+            old += liberty.lookup(node["master"], table, node["slew"][edge_in], load)
+            old -= liberty.lookup(node["master"], table, top["slew"][edge_in], load)
+            node = dict(node, slew=top["slew"])
+        else:
+            chain = []
+
+        least = min(predicted[leaf] for leaf in leaves) + old
+        stages = []
+        delay = 0.0
+        if least >= args.smallest:
+            choices = [option for option in options(liberty, node, edge_in, load)
+                       if option[0] <= least + args.window / 2]
+            if choices:
+                delay, stages = min(choices, key=lambda option: abs(option[0] - least))
+        if not stages and not chain:
+            return None
+        return (delay - old, stages, chain)
+
+    # The net above a node with new stages, or without old ones, carries
+    # another input pin, and its driver's delay changes for every leaf
+    # driver below it (a clkinv_8 split input is 0.020 pF, a clkbuf_8 input
+    # 0.004 pF).
+    def parent_shifts(decisions):
+        loads = collections.defaultdict(float)
+        for inst, (delta, stages, chain) in decisions.items():
+            node = nodes[inst]
+            top = chain[0] if chain else inst
+            parent = nodes[top]["parent"]
+            if not parent:
+                continue
+            old_cap = liberty.pin_cap(nodes[top]["master"], nodes[top]["in_pin"])
+            new_cap = liberty.pin_cap(stages[0], "A") if stages else liberty.pin_cap(node["master"], node["in_pin"])
+            loads[parent] += new_cap - old_cap
+        shifts = collections.defaultdict(float)
+        for parent, change in loads.items():
+            driver = nodes[parent]
+            edge_in = input_edge(driver)
+            load = node_load(liberty, driver, edge_in)
+            table = arc(edge_in, driver["master"])[1]
+            shift = (liberty.lookup(driver["master"], table, driver["slew"][edge_in], max(0.0005, load + change))
+                     - liberty.lookup(driver["master"], table, driver["slew"][edge_in], load))
+            for leaf in below[parent]:
+                shifts[leaf] += shift
+        return shifts
 
     plan = []
     predicted = dict(need)
     added = collections.Counter()
     replaced = 0
     for role in ("split", "tap", "leaf"):
-        for inst, leaves in sorted(members.items()):
-            node = nodes[inst]
-            if (role == "leaf") != (inst in means) or (role != "leaf" and node["role"] != role):
-                continue
-            edge_in = input_edge(inst)
-            load = node_load(liberty, node, edge_in)
-
-            # Stages of an earlier round that carry most of the node's leaf
-            # drivers past the window come out, and the node is planned
-            # again without them. One late leaf driver under a tap or a
-            # split is left to the noise of routing, not to the node.
-            chain = []
-            above = node["parent"]
-            while above and nodes[above]["balance"]:
-                chain.insert(0, above)
-                above = nodes[above]["parent"]
-            old = 0.0
-            if chain and statistics.median(predicted[leaf] for leaf in leaves) < -(args.window / 2 + args.tolerance):
-                top = nodes[chain[0]]
-                old = node["arrival"][edge_in] - top["arrival"][edge_in]
-                old += liberty.lookup(node["master"], arc(edge_in, node["master"])[1], node["slew"][edge_in], load)
-                old -= liberty.lookup(node["master"], arc(edge_in, node["master"])[1], top["slew"][edge_in], load)
-                for leaf in leaves:
-                    predicted[leaf] += old
-                node = dict(node, slew=top["slew"])
-                replaced += 1
-            else:
-                chain = []
-
-            least = min(predicted[leaf] for leaf in leaves)
-            stages = []
-            delay = 0.0
-            if least >= args.smallest:
-                choices = [option for option in options(liberty, node, edge_in, load)
-                           if option[0] <= least + args.window / 2]
-                if choices:
-                    delay, stages = min(choices, key=lambda option: abs(option[0] - least))
-            if not stages and not chain:
-                continue
-            plan.append((inst, node["in_pin"], delay, stages, chain))
+        level = [(inst, leaves) for inst, leaves in sorted(members.items())
+                 if (role == "leaf") == (inst in means) and (role == "leaf" or nodes[inst]["role"] == role)]
+        decisions = {}
+        for _ in range(4):
+            shifts = parent_shifts(decisions)
+            trial = {leaf: value - shifts[leaf] for leaf, value in predicted.items()}
+            found = {}
+            for inst, leaves in level:
+                decision = decide(inst, leaves, trial)
+                if decision is not None:
+                    found[inst] = decision
+            if found == decisions:
+                break
+            decisions = found
+        shifts = parent_shifts(decisions)
+        predicted = {leaf: value - shifts[leaf] for leaf, value in predicted.items()}
+        for inst, (delta, stages, chain) in sorted(decisions.items()):
+            plan.append((inst, nodes[inst]["in_pin"], delta, stages, chain))
             added[role] += len(stages)
-            for leaf in leaves:
-                predicted[leaf] -= delay
+            replaced += 1 if chain else 0
+            for leaf in members[inst]:
+                predicted[leaf] -= delta
 
     arrivals = [target - value for value in predicted.values()]
     print("clock_balance_plan: %d stages at splits, %d at taps, %d at leaf drivers, %d nodes planned again" %

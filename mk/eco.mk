@@ -64,48 +64,55 @@ eco-finish:
 # extraction and, while the core_clk spread is over BALANCE_GOAL, adds
 # delay stages (flow/clock_balance.tcl) and routes them, into the results
 # folder clock_N. The window's end, the latest leaf driver's mean arrival,
-# is taken in the first round and kept, so that stages which overshoot it
-# are replaced rather than followed. The name of the first folder within the goal is written
-# to BALANCE_RESULT for the ECO rounds. A block still over the goal after
-# BALANCE_ROUNDS rounds fails the target.
+# is taken in the first round and kept. After BALANCE_ROUNDS rounds the
+# last result is timed once more, and the folder with the least spread is
+# written to BALANCE_RESULT for the ECO rounds. The target fails when that
+# spread is over BALANCE_LIMIT, the specification's 0.3 ns, so that make
+# signoff goes on from the best result and fails at its end.
 BALANCE_ROUNDS ?= 4
 BALANCE_GOAL   ?= 0.26
+BALANCE_LIMIT  ?= 0.30
 BALANCE_LATEST ?= 0
+BALANCE_MEASURE_ONLY ?= 0
 BALANCE_RESULT  = $(BUILD)/clock_balance/$(FLOW_VARIANT).txt
+BALANCE_SPREADS = $(BUILD)/clock_balance/$(FLOW_VARIANT).spreads
 
 .PHONY: clock-balance clock-balance-round eco-prepare eco-finish
 clock-balance: $(KIT_STAMP)
 	mkdir -p $(dir $(BALANCE_RESULT))
-	rm -f $(BALANCE_RESULT)
+	rm -f $(BALANCE_RESULT) $(BALANCE_SPREADS)
 	@from=$(FLOW_VARIANT); \
 	latest=$(BALANCE_LATEST); \
 	for round in $$(seq $$(( $(BALANCE_ROUNDS) + 1 ))); do \
 	  variant=clock_$$round; \
+	  last=$$(( round > $(BALANCE_ROUNDS) )); \
 	  $(MAKE) --no-print-directory eco-parasitics ECO_FROM=$$from ECO_EXTRACTION=$(BUILD)/eco_extraction/$$from || exit 1; \
 	  $(MAKE) --no-print-directory eco-prepare ECO_FROM=$$from ECO_VARIANT=$$variant \
 	    ECO_PARASITICS=$(BUILD)/eco_extraction/$$from || exit 1; \
 	  $(MAKE) --no-print-directory -s ECO_FROM=$$from ECO_VARIANT=$$variant BALANCE_LATEST=$$latest \
-	    ECO_PARASITICS=$(BUILD)/eco_extraction/$$from clock-balance-round || exit 1; \
-	  if test -f $(FLOW_DIR)/results/sky130hd/appleby_maps/$$variant/balanced; then \
-	    echo $$from > $(BALANCE_RESULT); \
-	    echo "clock-balance: $$from is within $(BALANCE_GOAL) ns"; \
-	    exit 0; \
-	  fi; \
-	  if test $$round -gt $(BALANCE_ROUNDS); then \
-	    echo "clock-balance: FAIL, $$from is over $(BALANCE_GOAL) ns after $(BALANCE_ROUNDS) rounds"; \
-	    exit 1; \
+	    BALANCE_MEASURE_ONLY=$$last ECO_PARASITICS=$(BUILD)/eco_extraction/$$from clock-balance-round || exit 1; \
+	  echo "$$from $$(cat $(FLOW_DIR)/reports/sky130hd/appleby_maps/$$variant/balance_spread.txt)" >> $(BALANCE_SPREADS) || exit 1; \
+	  if test -f $(FLOW_DIR)/results/sky130hd/appleby_maps/$$variant/balanced -o $$last -eq 1; then \
+	    break; \
 	  fi; \
 	  $(MAKE) --no-print-directory eco-finish ECO_FROM=$$from ECO_VARIANT=$$variant \
 	    ECO_PARASITICS=$(BUILD)/eco_extraction/$$from ECO_FINISH=do-6_report || exit 1; \
 	  latest=$$(cat $(FLOW_DIR)/reports/sky130hd/appleby_maps/$$variant/balance_latest.txt) || exit 1; \
 	  from=$$variant; \
-	done
+	done; \
+	cat $(BALANCE_SPREADS); \
+	sort -g -k 2 $(BALANCE_SPREADS) | head -n 1 > $(BALANCE_SPREADS).best; \
+	read best spread < $(BALANCE_SPREADS).best; \
+	echo $$best > $(BALANCE_RESULT); \
+	echo "clock-balance: $$best has the least spread, $$spread ns at ss (goal $(BALANCE_GOAL), limit $(BALANCE_LIMIT))"; \
+	awk -v spread=$$spread -v limit=$(BALANCE_LIMIT) 'BEGIN { exit !(spread <= limit) }' || \
+	  { echo "clock-balance: FAIL, $$spread ns is over $(BALANCE_LIMIT) ns"; exit 1; }
 
 clock-balance-round:
-	$(ECO_ENV) BALANCE_GOAL=$(BALANCE_GOAL) BALANCE_LATEST=$(BALANCE_LATEST) \
+	$(ECO_ENV) BALANCE_GOAL=$(BALANCE_GOAL) BALANCE_LATEST=$(BALANCE_LATEST) BALANCE_MEASURE_ONLY=$(BALANCE_MEASURE_ONLY) \
 	  BALANCE_SDC=$(CURDIR)/constraints/appleby_maps_func.sdc PYTHON=$(PYTHON) PROJECT_DIR=$(CURDIR) \
 	  $(PIN) openroad -no_init -exit -threads $(NUM_CORES) flow/clock_balance.tcl 2>&1 | tee $(ECO_REPORTS)/balance.log
-	test -f $(ECO_RESULTS)/eco_placed.odb -o -f $(ECO_RESULTS)/balanced
+	test -f $(ECO_RESULTS)/eco_placed.odb -o -f $(ECO_RESULTS)/balanced -o "$(BALANCE_MEASURE_ONLY)" = 1
 
 # Extraction of ECO_FROM at the slow and the fast corner, by the sign-off's
 # rules (flow/views_extract.tcl), for make signoff
