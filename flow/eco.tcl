@@ -135,7 +135,36 @@ foreach inst $locked {
 }
 puts "eco: $resized resized cells free to move"
 
+# A cell within a site of a tie cell breaks the tie cell's padding, and is
+# freed as well. The clock balance legalises its stages without that
+# padding, and in run r15 one stage abutted the tie cell
+# gen_writer[2].u_map_writer/u_map_store/u_macro_27, which stopped the
+# legaliser's check (DPL-0033).
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set rows [dict create]
+foreach inst $locked {
+  dict lappend rows [[$inst getBBox] yMin] $inst
+}
+set site [expr {round(0.46 * [$block getDbUnitsPerMicron])}]
+set crowded 0
+foreach tie $locked {
+  if {[[$tie getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
+    continue
+  }
+  set tie_box [$tie getBBox]
+  foreach inst [dict get $rows [$tie_box yMin]] {
+    set box [$inst getBBox]
+    if {$inst eq $tie || [$inst getPlacementStatus] ne "LOCKED"} {
+      continue
+    }
+    if {[$box xMax] > [$tie_box xMin] - $site && [$box xMin] < [$tie_box xMax] + $site} {
+      $inst setPlacementStatus PLACED
+      incr crowded
+    }
+  }
+}
+puts "eco: $crowded cells beside tie cells free to move"
+
 detailed_placement
 check_placement -verbose
 
