@@ -55,12 +55,13 @@ signoff-early:
 # The whole sign-off: every stage to GDS, the clock balance on the routed
 # block (mk/eco.mk), two rounds of the ECO stage on its result, the
 # command, then the project's own checks on the final layout. It takes
-# hours, so it is not part of CI. The second ECO round repairs what the
-# first round's new nets show once extracted (run r13eco2: 5 pins over the
-# slew limit, all on nets that the first round had timed on estimates).
-# The final block is in the results folder FINAL_VARIANT.
+# hours, so it is not part of CI. Each later ECO round repairs what the
+# round before it timed on estimates and shows once extracted (run
+# r13eco2: 5 pins over the slew limit; run r15 after two rounds: 2 pins
+# 1.6 ps over it). The final block is in the results folder FINAL_VARIANT.
 FINAL_VARIANT ?= eco
 ECO_FIRST     := eco_1
+ECO_SECOND    := eco_2
 FINAL_DB       = $(RESULTS)/6_final.odb
 
 .PHONY: signoff signoff-eco signoff-run signoff-own
@@ -85,8 +86,11 @@ signoff-eco: kit
 	$(MAKE) --no-print-directory eco ECO_FROM=$(ECO_START) ECO_VARIANT=$(ECO_FIRST) \
 	  ECO_PARASITICS=$(BUILD)/eco_extraction/$(ECO_START)
 	$(MAKE) --no-print-directory eco-parasitics ECO_FROM=$(ECO_FIRST) ECO_EXTRACTION=$(BUILD)/eco_extraction/$(ECO_FIRST)
-	$(MAKE) --no-print-directory eco ECO_FROM=$(ECO_FIRST) ECO_VARIANT=$(FINAL_VARIANT) \
+	$(MAKE) --no-print-directory eco ECO_FROM=$(ECO_FIRST) ECO_VARIANT=$(ECO_SECOND) \
 	  ECO_PARASITICS=$(BUILD)/eco_extraction/$(ECO_FIRST)
+	$(MAKE) --no-print-directory eco-parasitics ECO_FROM=$(ECO_SECOND) ECO_EXTRACTION=$(BUILD)/eco_extraction/$(ECO_SECOND)
+	$(MAKE) --no-print-directory eco ECO_FROM=$(ECO_SECOND) ECO_VARIANT=$(FINAL_VARIANT) \
+	  ECO_PARASITICS=$(BUILD)/eco_extraction/$(ECO_SECOND)
 
 signoff-run: supply-points
 	$(SIGNOFF) --out $(SIGNOFF_DIR)/appleby_maps -j $(NUM_CORES)
