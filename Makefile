@@ -53,15 +53,17 @@ signoff-early:
 	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out $(SIGNOFF_DIR)/early -j $(NUM_CORES)
 
 # The whole sign-off: every stage to GDS, the clock balance on the routed
-# block (mk/eco.mk), two rounds of the ECO stage on its result, the
+# block (mk/eco.mk), four rounds of the ECO stage on its result, the
 # command, then the project's own checks on the final layout. It takes
 # hours, so it is not part of CI. Each later ECO round repairs what the
 # round before it timed on estimates and shows once extracted (run
-# r13eco2: 5 pins over the slew limit; run r15 after two rounds: 2 pins
-# 1.6 ps over it). The final block is in the results folder FINAL_VARIANT.
+# r13eco2: 5 pins over the slew limit; run r15: 29, 2 and 8 pins over it
+# after rounds one to three, by at most 10 ps). The final block is in the
+# results folder FINAL_VARIANT.
 FINAL_VARIANT ?= eco
 ECO_FIRST     := eco_1
 ECO_SECOND    := eco_2
+ECO_THIRD     := eco_3
 FINAL_DB       = $(RESULTS)/6_final.odb
 
 .PHONY: signoff signoff-eco signoff-run signoff-own
@@ -89,8 +91,11 @@ signoff-eco: kit
 	$(MAKE) --no-print-directory eco ECO_FROM=$(ECO_FIRST) ECO_VARIANT=$(ECO_SECOND) \
 	  ECO_PARASITICS=$(BUILD)/eco_extraction/$(ECO_FIRST)
 	$(MAKE) --no-print-directory eco-parasitics ECO_FROM=$(ECO_SECOND) ECO_EXTRACTION=$(BUILD)/eco_extraction/$(ECO_SECOND)
-	$(MAKE) --no-print-directory eco ECO_FROM=$(ECO_SECOND) ECO_VARIANT=$(FINAL_VARIANT) \
+	$(MAKE) --no-print-directory eco ECO_FROM=$(ECO_SECOND) ECO_VARIANT=$(ECO_THIRD) \
 	  ECO_PARASITICS=$(BUILD)/eco_extraction/$(ECO_SECOND)
+	$(MAKE) --no-print-directory eco-parasitics ECO_FROM=$(ECO_THIRD) ECO_EXTRACTION=$(BUILD)/eco_extraction/$(ECO_THIRD)
+	$(MAKE) --no-print-directory eco ECO_FROM=$(ECO_THIRD) ECO_VARIANT=$(FINAL_VARIANT) \
+	  ECO_PARASITICS=$(BUILD)/eco_extraction/$(ECO_THIRD)
 
 signoff-run: supply-points
 	$(SIGNOFF) --out $(SIGNOFF_DIR)/appleby_maps -j $(NUM_CORES)
