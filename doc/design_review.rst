@@ -198,7 +198,72 @@ findings.
    |            | pins were left out of the slew bar |          | the slew bar covers SRAM clock pins.   |                                    |
    +------------+------------------------------------+----------+----------------------------------------+------------------------------------+
 
-4 Status
+4 Clock balance review
+======================
+
+The balance of the routed tree on the sign-off extraction (Block
+Specification, section 6.2) was reviewed against the requirements and the
+specification before its first full run, by working the trial rounds on
+the routed database of run r14 through the planner and the timer. Table 3
+gives the findings. The fixes went into the stage before the release run
+r15.
+
+.. table:: Table 3. Clock balance review findings
+
+   +------------+------------------------------------+----------+----------------------------------------+------------------------------------+
+   | Id         | Failing case                       | Severity | Fix                                    | Covered by                         |
+   +============+====================================+==========+========================================+====================================+
+   | B-1        | The planner ignored the load that  | serious  | The driver of the net above each       | run r15: balance rounds, clock     |
+   |            | a stage takes off the net above    |          | staged node is timed again at its new  | check on the routed block          |
+   |            | its node. A clkinv_8 split input   |          | load, and the change is applied to     |                                    |
+   |            | is 0.020 pF and a clkbuf input     |          | every leaf driver below it before the  |                                    |
+   |            | 0.002 to 0.004 pF, so              |          | level is planned again. The fixed      |                                    |
+   |            | clock_trunk_4 came out 0.063 ns    |          | error term was fitted again to stages  |                                    |
+   |            | earlier, and an unstaged leaf      |          | beside their node (-0.017 ns).         |                                    |
+   |            | under clock_tap_64 0.105 ns        |          |                                        |                                    |
+   |            | earlier. Trial round 1 measured    |          |                                        |                                    |
+   |            | 0.360 ns against 0.200 planned.    |          |                                        |                                    |
+   +------------+------------------------------------+----------+----------------------------------------+------------------------------------+
+   | B-2        | Routing a changed net again moves  | serious  | Not fixed in the stage. Rounds are     | run r15: spread of each round      |
+   |            | leaf drivers already in the        |          | bounded, the round with the least      | in the run record                  |
+   |            | window. In trial round 2 the net   |          | spread is kept, and the window's end   |                                    |
+   |            | of clock_tap_230 went from 0.065   |          | is kept from the first round, so that  |                                    |
+   |            | to 0.093 pF and clock_leaf_245,    |          | stages which overshoot are replaced.   |                                    |
+   |            | with no stage planned, 0.17 ns     |          | A balance timed on global-route        |                                    |
+   |            | later; the spread went from 0.360  |          | parasitics inside one session was not  |                                    |
+   |            | to 0.395 ns, and with the window   |          | built.                                 |                                    |
+   |            | taken again each round its end     |          |                                        |                                    |
+   |            | crept from 4.672 to 4.753 ns.      |          |                                        |                                    |
+   +------------+------------------------------------+----------+----------------------------------------+------------------------------------+
+   | B-3        | A miss of the stage's own goal     | moderate | The stage keeps the round with the     | make signoff of run r15            |
+   |            | (0.26 ns) stopped make signoff     |          | least spread and fails only over the   |                                    |
+   |            | before the ECO rounds and the      |          | target of 0.3 ns; make signoff goes on |                                    |
+   |            | sign-off, although 0.295 ns meets  |          | from that round and fails at its end.  |                                    |
+   |            | the target, and the loop went on   |          |                                        |                                    |
+   |            | from a worse round.                |          |                                        |                                    |
+   +------------+------------------------------------+----------+----------------------------------------+------------------------------------+
+   | B-4        | With the window's end fixed, a     | moderate | The end moves to the latest leaf       | run r15: balance rounds            |
+   |            | late leaf driver without stages of |          | driver without stages of its own where |                                    |
+   |            | its own could not be pulled back,  |          | that is later. The specification's     |                                    |
+   |            | and the plan still claimed that no |          | text no longer makes the claim.        |                                    |
+   |            | leaf driver passes the window.     |          |                                        |                                    |
+   +------------+------------------------------------+----------+----------------------------------------+------------------------------------+
+   | B-5        | The edge at a split's input was    | minor    | The input edge is the one that arrives | run r15: balance rounds            |
+   |            | taken by counting inversions down  |          | within the first half period.          |                                    |
+   |            | from the node itself, the wrong    |          |                                        |                                    |
+   |            | one at every split: 0.459 ns was   |          |                                        |                                    |
+   |            | planned at clock_split_4_8 where   |          |                                        |                                    |
+   |            | the true edge gives 0.424 ns.      |          |                                        |                                    |
+   +------------+------------------------------------+----------+----------------------------------------+------------------------------------+
+
+The review found sound: the stages track from ss to ff (their delay ratio
+is 2.8 to 3.0 against the tree's 2.7, and the ff spread fell from 0.277 to
+0.166 ns in the first trial); no hold miss appeared in either mode at ss
+or ff; clock pin slew at tt stayed within 136 ps; the port registers
+stayed within their bar; the stages legalised with at most 12 um of
+movement; and every failure of the stage stops it with an error.
+
+5 Status
 ========
 
 The results of the covering runs are kept in the run records. The bench
@@ -206,8 +271,8 @@ runs of Tables 1 and 2 pass in the bench check of the sign-off command on
 every run from r10 on. The layout rows are covered as follows.
 
 - R-B1 and R-O5: the capture and write paths of the flow table and the
-  map_ready paths meet setup and hold in the sign-off of run r14, which is
-  the release run (runs/r13eco2-r14-eco-rounds-and-release.rst).
+  map_ready paths meet setup and hold in the sign-off of run r15, which is
+  the release run (runs/r15-clock-balance.rst).
 - R-B2: the SRAM input pin slew is measured by the project's check
   (make check-sram-slew) after routing. The pins stay over the typical
   view's 0.04 ns at ss (0.080 ns in run r13), are held to the SDC's limit
@@ -215,6 +280,5 @@ every run from r10 on. The layout rows are covered as follows.
 - R-B3: the orientation of every store, which sets its pin sides, is held
   by the floorplan check in CI on every placement.
 - R-L4 and S-5: signoff run --early passes in CI in both modes.
-- T-1 to T-7: the clock check on the routed block of run r14. Its spread
-  at ss_100C_1v60 is still over the 0.3 ns target, as the release section
-  of the README lists.
+- T-1 to T-7 and B-1 to B-5: the clock check on the routed block of run
+  r15, the release run (runs/r15-clock-balance.rst).

@@ -9,9 +9,9 @@ Runs
 Each run that decided something has a record beside this table. Slack is at
 ss_100C_1v60 in the func mode, hold is the worse of ss_100C_1v60 and
 ff_n40C_1v95, and area is standard-cell area without taps and fill.
-runs/signoff.csv holds the main figures of run r13, written by
-`signoff run --record` (build/signoff/r13rec), against which each later
-sign-off is compared.
+runs/signoff.csv holds the main figures of run r15, written by
+`signoff run --record` on its final database (step 4 of the run), against
+which each later sign-off is compared.
 
 .. csv-table:: Table 1. Runs
    :header: "Run", "Stage reached", "WNS (ns)", "TNS (ns)", "Hold (ns)", "Overflow", "DRC", "Area (um2)", "Record"
@@ -32,3 +32,8 @@ sign-off is compared.
    "r13eco2", "ECO round 1, GDS, sign-off to timing", "+0.962 (flow extraction)", "0", "+0.065 (flow extraction)", "n/a", "0 (router); DRC not run", "not recorded", "r13eco2-r14-eco-rounds-and-release.rst"
    "r13eco3", "ECO round 2, GDS, full sign-off", "+0.835", "0", "+0.101", "n/a", "0", "496,471", "r13eco2-r14-eco-rounds-and-release.rst"
    "r14", "release: make signoff from a clean checkout", "+0.835", "0", "+0.101", "0", "0", "496,471", "r13eco2-r14-eco-rounds-and-release.rst"
+   "r15a", "clock balance trial, one round on r14's routed block", "not timed", "not timed", "not timed", "n/a", "0 (router)", "not recorded", "r15-clock-balance.rst"
+   "r15b", "clock balance trial, two rounds", "not timed", "not timed", "not timed", "n/a", "0 (router)", "not recorded", "r15-clock-balance.rst"
+   "r15c", "clock balance trial, round 2 (stopped)", "not timed", "not timed", "not timed", "n/a", "0 (router)", "not recorded", "r15-clock-balance.rst"
+   "r15d", "clock balance trial, one round after review", "+1.227 (flow extraction)", "0", "+0.048 (flow extraction)", "n/a", "0 (router)", "not recorded", "r15-clock-balance.rst"
+   "r15", "release 1.1: clock balance, four ECO rounds, full sign-off (fails on one net's slew)", "+0.926", "0", "+0.091", "0", "0", "504,559", "r15-clock-balance.rst"
