@@ -17,22 +17,28 @@ other. Its behaviour at the ports is given in the Appleby-MAPS Interface
 Specification, and its clocks, budgets and floorplan in the Appleby-MAPS
 Block Specification.
 
-The views below come from the routed database of run r14, the release run,
-built by ``make signoff`` from a clean checkout. Its sign-off ends SIGNOFF
-PASS. Setup and hold are met in both modes at every corner, with a worst
-setup slack of +0.835 ns at ss_100C_1v60 and a worst hold slack of
-+0.417 ns at ss_100C_1v60, +0.174 ns at tt_025C_1v80 and +0.101 ns at
-ff_n40C_1v95. Slew, capacitance, the port buffers and the skew at the port
-registers (worst 0.373 ns) are met as well. The block is not signed off as
-a whole, because the project's clock check finds a core_clk arrival spread
-of 0.754 ns at ss_100C_1v60 against the specification's target of 0.3 ns,
-which stands with its figure in signoff/pending.
+The views below come from the routed database of run r15, the release run,
+built in a clean checkout. ``make signoff`` built it up to the clock balance
+and stopped in the first ECO round. The four ECO rounds that it now runs
+were then made in three further steps on that database. The sign-off of run
+r15 ends SIGNOFF FAIL, because 2 pins of net22911 exceed the slew limit of
+0.75 ns at ss_100C_1v60 in both modes (fanout25102/A and its antenna diode
+ANTENNA_4856, 0.7516 ns). Every other check of the sign-off passes. Setup
+and hold are met in both modes at every corner, with a worst setup slack of
++0.926 ns at ss_100C_1v60 and a worst hold slack of +0.478 ns at
+ss_100C_1v60, +0.187 ns at tt_025C_1v80 and +0.091 ns at ff_n40C_1v95.
+Capacitance, fanout, the port buffers and the skew at the port registers
+(worst 0.110 ns in func and 0.633 ns in shift) are met as well. The
+project's own checks pass on the same database, among them the clock check,
+which finds a core_clk arrival spread of 0.263 ns at ss_100C_1v60 and
+0.134 ns at ff_n40C_1v95 against the specification's target of 0.3 ns. The block
+is not signed off because of the slew of net22911, which stands with its
+figure in signoff/pending.
 
-Every figure in these notes names its run. The figures of run r14 come from
+Every figure in these notes names its run. The figures of run r15 come from
 build/views/appleby_maps_timing.txt and the logs that ``make views`` writes,
-from the sign-off report of the same database and from the project's clock
-check. The few figures that those sources do not give are still those of
-run r10, and the text says so where they appear.
+from ``make views-pins`` and ``make views-slack``, from the sign-off report
+of the same database and from the project's own checks.
 
 2 Hand-off views
 ================
@@ -40,7 +46,7 @@ run r10, and the text says so where they appear.
 ``make views`` writes the views of the final routed database, 6_final.odb in
 the results folder of the last ECO round (FINAL_VARIANT, eco by default),
 into build/views/. It fails if any of them cannot be built or fails its
-check. It runs on two pinned cores and took 4.5 minutes for run r14. Table
+check. It runs on two pinned cores and took 4.1 minutes for run r15. Table
 1 lists the views and the check that each passes before the target ends.
 
 .. table:: Table 1. Hand-off views
@@ -76,11 +82,11 @@ check. It runs on two pinned cores and took 4.5 minutes for run r14. Table
    =================================  ==========================================  ==========================================
 
 The netlists leave out the fill and tap cells, which have neither a signal
-pin nor a device, and keep the 4,894 antenna diodes (run r14). The
+pin nor a device, and keep the 4,895 antenna diodes (run r15). The
 parasitics are extracted by the same tool, rules and settings as the
 sign-off's: OpenRCX with the PDK's rules.openrcx.sky130A.{max,nom,min}.calibre
 and the PDK's contact resistances for mcon and via to via4, in place of the
-flow's estimates that the database carries. In runs r13 and r14 they equal the
+flow's estimates that the database carries. In runs r13 to r15 they equal the
 sign-off's own extraction line for line but for the date and the hierarchy
 divider, which is kept at ``/``. Each corner takes the RC corner that the sign-off pairs
 with it: ss_100C_1v60 with max, tt_025C_1v80 with nom and ff_n40C_1v95 with
@@ -90,45 +96,48 @@ The constraints are the project's SDC for each mode, evaluated on the routed
 database with all three corners loaded and written out, so that the sign-off procedures
 they source and its reference register become plain constraints. The port
 budgets count from the register clock pin nearest the mean core_clk arrival
-at every corner. In run r14 this is gen_slice[1].u_slice/region1_length_q[5]
-in func and gen_slice[13].u_slice/gen_stage[0].word_q[5] in shift. The
-sign-off picks that register per corner, so its setup slack can differ from
-that with the view SDC by a fraction of a picosecond. In run r13 the
-difference was up to 0.7 ps (func at tt_025C_1v80, +3.6319 ns against
-+3.6312 ns), the other setup slacks agreed to 0.1 ps and the hold slacks
-agreed. This comparison was not made again on run r14.
+at every corner. In run r15 this is gen_slice[3].u_slice/rec_out[55] in
+func and gen_slice[5].u_slice/rec_out[15] in shift. The sign-off picks that
+register per corner, so its setup slack can differ from that with the view
+SDC by a few picoseconds. In run r15 ``make views-slack`` finds a difference
+of up to 2.6 ps (shift at tt_025C_1v80, +7.6457 ns against +7.6431 ns), and
+in func of up to 2.4 ps (tt_025C_1v80, +3.7423 ns against +3.7399 ns). The
+setup slacks at ss_100C_1v60 agree in func and differ by 2.5 ps in shift,
+and the hold slacks agree.
 
 3 Pins
 ======
 
-The die outline is 3,339.6 um by 2,086.24 um (run r14). Table 2 gives each
+The die outline is 3,339.6 um by 2,086.24 um (run r15). Table 2 gives each
 group of pins with its edge, layer and order. Every signal pin is 2 um deep
 from the edge. The pin order of both streams is the node top's, fixed at RTL freeze
 (Appleby-MAPS Interface Specification, section 2.1). The positions in
-Table 2 were measured on run r10 and have not been measured again on run
-r14. The abstract of run r14 passes the check of Table 1 on the edges,
+Table 2 are pin centres, measured on the final database of run r15 by
+``make views-pins``, and the pitch is the distance between neighbouring
+centres. The abstract of run r15 passes the check of Table 1 on the edges,
 layers and order of its 190 signal pins, and its IR analysis feeds 150 VDD
 and 152 VSS points, two at each strap of Table 2.
 
-.. table:: Table 2. Pins (positions from run r10)
+.. table:: Table 2. Pins (centres, run r15)
 
    ===================  =====  =====  =======================================================  =====================
    Group                Edge   Layer  Order                                                    Position (um)
    ===================  =====  =====  =======================================================  =====================
-   request stream       south  met2   west to east: req_valid, req_data[0] to req_data[63],    x 49.77 to 1,609.91,
-                                      req_ready                                                pitch 23.9 to 24.4
-   core clock, reset    south  met2   core_rst_n, core_clk                                     x 1,659.77, 1,679.55
-   MAP stream           south  met2   west to east: map_valid, map_kind[0], map_kind[1],       x 1,729.69 to
-                                      map_last, map_data[0] to map_data[31], map_ready,        3,289.83, pitch 22.5
-                                      map_data[32] to map_data[63]                             to 23.0
-   timestamp            west   met3   south to north: ts_time[0] to ts_time[31], with          y 50.51 to 411.21
-                                      ts_rst_n, ts_clk and ts_build between ts_time[15] and
+   request stream       south  met2   west to east: req_valid, req_data[0] to req_data[63],    x 49.91 to 1,609.77,
+                                      req_ready                                                pitch 23.92 to 24.38
+   core clock, reset    south  met2   core_rst_n, core_clk                                     x 1,659.91, 1,679.69
+   MAP stream           south  met2   west to east: map_valid, map_kind[0], map_kind[1],       x 1,729.83 to
+                                      map_last, map_data[0] to map_data[31], map_ready,        3,289.69, pitch 22.54
+                                      map_data[32] to map_data[63]                             to 23.00
+   timestamp            west   met3   south to north: ts_time[0] to ts_time[31], with          y 50.66 to 411.06,
+                                      ts_rst_n, ts_clk and ts_build between ts_time[15] and    pitch 10.20 to 10.88
                                       ts_time[16]
-   test                 east   met3   south to north: scan_in[k] and scan_out[k] in pairs      y 130.07 to 1,956.17
-                                      for chains 0 to 3, test_mode, scan_en, then chains
+   test                 east   met3   south to north: scan_in[k] and scan_out[k] in pairs      y 130.22 to 1,956.02,
+                                      for chains 0 to 3, test_mode, scan_en, then chains       pitch 19.72 to 238.68
                                       4 to 7
    supplies VDD, VSS    east,  met5   horizontal straps across the block, 1.6 um wide,         75 VDD and 76 VSS
-                        west          alternating at a 13.6 um pitch                           straps
+                        west          alternating at a 13.6 um pitch                           straps, y 24.48 to
+                                                                                               2,064.48
    ===================  =====  =====  =======================================================  =====================
 
 The abstract obstructs li1 to met4 over the whole outline, except a notch at
@@ -174,26 +183,28 @@ max_clock_tree_path) and as the block's sign-off timing sees it with 5%
 derates and the clkbuf_8 driver. The mean is the arrival at the registers
 next to the ports, from which the port budgets count.
 
-.. table:: Table 4. Clock insertion in ns, rising edge (run r14)
+.. table:: Table 4. Clock insertion in ns, rising edge (run r15)
 
    ============  ========  ===============  ==============  ======================
    Corner        Clock     Model, min/max   Block, min/max  Mean at port registers
    ============  ========  ===============  ==============  ======================
-   ss_100C_1v60  core_clk  3.681 / 4.399    3.535 / 4.661   4.095
-   tt_025C_1v80  core_clk  2.040 / 2.448    1.957 / 2.592   2.273
-   ff_n40C_1v95  core_clk  1.335 / 1.598    1.280 / 1.692   1.485
-   ss_100C_1v60  ts_clk    1.449 / 1.459    1.415 / 1.575   1.495
-   tt_025C_1v80  ts_clk    0.789 / 0.795    0.770 / 0.857   0.813
-   ff_n40C_1v95  ts_clk    0.505 / 0.509    0.493 / 0.549   0.521
+   ss_100C_1v60  core_clk  4.217 / 4.467    4.045 / 4.733   4.376
+   tt_025C_1v80  core_clk  2.331 / 2.490    2.234 / 2.636   2.423
+   ff_n40C_1v95  core_clk  1.510 / 1.638    1.447 / 1.734   1.584
+   ss_100C_1v60  ts_clk    1.449 / 1.460    1.415 / 1.575   1.495
+   tt_025C_1v80  ts_clk    0.789 / 0.795    0.770 / 0.857   0.814
+   ff_n40C_1v95  ts_clk    0.506 / 0.509    0.493 / 0.549   0.521
    ============  ========  ===============  ==============  ======================
 
 The project's clock check times core_clk to every register and SRAM clock pin
-in func. In run r14 the arrival lies between 3.907 and 4.661 ns at
-ss_100C_1v60, 2.163 and 2.592 ns at tt_025C_1v80 and 1.415 and 1.692 ns at
-ff_n40C_1v95, a spread of 0.754, 0.428 and 0.277 ns. The specification's
-targets are an insertion of at most 5.0 ns at ss_100C_1v60 and a spread of
-at most 0.3 ns at ss_100C_1v60 and ff_n40C_1v95, so the spread at
-ss_100C_1v60 is a miss.
+in func, with the sign-off's extraction of each corner. In run r15 the
+arrival lies between 4.470 and 4.733 ns at ss_100C_1v60, 2.469 and 2.637 ns
+at tt_025C_1v80 and 1.600 and 1.734 ns at ff_n40C_1v95, a spread of 0.263,
+0.168 and 0.134 ns. The specification's targets are an insertion of at most
+5.0 ns at ss_100C_1v60 and a spread of at most 0.3 ns at ss_100C_1v60 and
+ff_n40C_1v95, so both are met. The spread at ss_100C_1v60 meets its target
+only with the sign-off's extraction. With the flow's own parasitics of the
+same database the check gives 0.350 ns (run r15).
 
 5 Timing model
 ==============
@@ -213,48 +224,48 @@ block's pin the data must arrive, and hold how long after it the data must
 stay, both without uncertainty. Clock-to-output counts from the same edge at
 20 fF. Each figure is the worst of its group.
 
-.. table:: Table 5. Model against block in func, ns (run r14)
+.. table:: Table 5. Model against block in func, ns (run r15)
 
    ==========  ===============  ================  ================  ================
    Ports       Figure           ss_100C_1v60      tt_025C_1v80      ff_n40C_1v95
                                 model / block     model / block     model / block
    ==========  ===============  ================  ================  ================
-   req_valid,  setup            -1.138 / -0.788   -0.722 / -0.530   -0.488 / -0.363
-   req_data    hold             3.115 / 3.259     1.763 / 1.849     1.161 / 1.202
-   map_ready   setup            0.444 / 0.851     0.286 / 0.507     0.014 / 0.157
-               hold             2.318 / 2.563     1.336 / 1.473     0.863 / 0.951
-   ts_time,    setup (ts_clk)   1.052 / 1.292     0.511 / 0.639     0.310 / 0.393
-   ts_build    hold (ts_clk)    0.491 / 0.477     0.276 / 0.254     0.182 / 0.157
-   map_valid,  clock-to-output  6.650 / 7.025     3.486 / 3.683     2.228 / 2.353
+   req_valid,  setup            -1.417 / -1.054   -0.862 / -0.663   -0.581 / -0.451
+   req_data    hold             3.412 / 3.576     1.912 / 2.014     1.258 / 1.309
+   map_ready   setup            -0.083 / 0.350    0.006 / 0.241     -0.172 / -0.020
+               hold             2.721 / 2.986     1.550 / 1.698     1.003 / 1.098
+   ts_time,    setup (ts_clk)   1.051 / 1.292     0.510 / 0.639     0.310 / 0.392
+   ts_build    hold (ts_clk)    0.500 / 0.486     0.275 / 0.259     0.182 / 0.160
+   map_valid,  clock-to-output  7.121 / 7.519     3.744 / 3.953     2.402 / 2.536
    map_data,   max
-   map_kind,   clock-to-output  4.860 / 4.660     2.658 / 2.548     1.733 / 1.662
+   map_kind,   clock-to-output  5.421 / 5.193     2.966 / 2.841     1.927 / 1.845
    map_last    min
-   req_ready   clock-to-output  5.458 / 5.774     2.965 / 3.136     1.904 / 2.014
+   req_ready   clock-to-output  5.855 / 6.190     3.174 / 3.354     2.040 / 2.156
                max
-               clock-to-output  5.451 / 5.217     2.929 / 2.802     1.887 / 1.806
+               clock-to-output  5.852 / 5.598     3.139 / 3.002     2.023 / 1.935
                min
    ==========  ===============  ================  ================  ================
 
-In run r14 the model is the more optimistic in every figure but the hold of
-the timestamp inputs, by 0.14 to 0.41 ns at ss_100C_1v60, 0.09 to 0.22 ns at
-tt_025C_1v80 and 0.04 to 0.14 ns at ff_n40C_1v95. For the timestamp hold it
-is the more pessimistic, by 0.013, 0.022 and 0.025 ns. The difference has two
+In run r15 the model is the more optimistic in every figure but the hold of
+the timestamp inputs, by 0.16 to 0.43 ns at ss_100C_1v60, 0.10 to 0.24 ns at
+tt_025C_1v80 and 0.05 to 0.15 ns at ff_n40C_1v95. For the timestamp hold it
+is the more pessimistic, by 0.013, 0.016 and 0.022 ns. The difference has two
 parts, which appleby_maps_timing.txt lists for every figure. The 5% derate
 early and late, applied in the block's timing over the clock insertion and
-the path and set aside by the model writer, accounts for 0.11 to 0.36 ns at
+the path and set aside by the model writer, accounts for 0.11 to 0.39 ns at
 ss_100C_1v60. The port drivers of the sign-off's SDC (buf_2 at the data
 inputs, clkbuf_8 at the clocks), which the model leaves to the top, move the
 block's figures by -0.125 to +0.064 ns at ss_100C_1v60. At the hold checks
 the buf_2 delays the data by more than the clkbuf_8 delays the clock, so the
 drivers lower the block's hold figure. At the timestamp inputs they lower it
 by more than the derate raises it. Timed without derates and drivers, the
-block gives the model's figures to within 0.1 ps for setup and hold, 5.5 ps
-for clock-to-output at the stream ports and 3.4 ps at scan_out (run r14),
+block gives the model's figures to within 0.1 ps for setup and hold, 4.7 ps
+for clock-to-output at the stream ports and 4.3 ps at scan_out (run r15),
 which ``make views`` checks. The shift models agree with the block in the same way.
 
 At the top, a 5% cell derate on the model's arcs restores the block's
-clock-to-output but for the clkbuf_8 driver (6.650 x 1.05 = 6.98 ns against
-7.03 ns at ss_100C_1v60, run r14). It does not restore setup and hold,
+clock-to-output but for the clkbuf_8 driver (7.121 x 1.05 = 7.48 ns against
+7.52 ns at ss_100C_1v60, run r15). It does not restore setup and hold,
 which are checks: a top timed with the models must add the difference of
 Table 5 to the model's setup and hold, or take the block's figures. Sign-off of the top times the block flat with the netlist,
 the SPEF and the view SDC.
@@ -273,8 +284,8 @@ section 2.2, counted from the mean clock arrival at the block's port
 registers (Table 4). The top's tree must deliver core_clk to the block's pin
 about one insertion earlier than to its own registers on the streams. With
 the pin so balanced the hold figures of Table 5 fall below the mean arrival
-at every corner (3.259 - 4.095 = -0.836 ns for the request stream at
-ss_100C_1v60, run r14), so a top path of zero delay meets hold.
+at every corner (3.576 - 4.376 = -0.800 ns for the request stream at
+ss_100C_1v60, run r15), so a top path of zero delay meets hold.
 
 map_ready is not registered at its pin and drives the enables of the MAP
 output register directly. The framer's ready register therefore starts a
@@ -303,17 +314,17 @@ for VSS). Table 6 gives its result against the limit of 3% per rail, which is
 this level's share of the chip's drop. The drop in the top's grid up to the
 block's edges adds to it and must fit in the top's own share.
 
-.. table:: Table 6. Static IR drop at tt_025C_1v80 on the workload (run r14)
+.. table:: Table 6. Static IR drop at tt_025C_1v80 on the workload (run r15)
 
    ======  =====================  ================  ==============================================
    Rail    Drop                   Limit             Worst point
    ======  =====================  ================  ==============================================
-   VDD     6.84 mV (0.380%)       54 mV (3%)        map store 1 macro, (1,269.37, 971.53) um
-   VSS     6.63 mV (0.368%)       54 mV (3%)        map store 1 macro, (1,269.37, 971.53) um
+   VDD     7.04 mV (0.391%)       54 mV (3%)        map store 1 macro, (1,269.37, 971.53) um
+   VSS     6.83 mV (0.379%)       54 mV (3%)        map store 1 macro, (1,269.37, 971.53) um
    ======  =====================  ================  ==============================================
 
 The power on the workload run of the testbench at tt_025C_1v80, mode func,
-is 127.3 mW (run r14). Of it 94.4 mW is the SRAMs' own figure, 20.1 mW the
+is 131.9 mW (run r15). Of it 94.4 mW is the SRAMs' own figure, 24.8 mW the
 clock network and 0.18 mW leakage. The activity comes from a simulation
 without cell delays, so glitch power is left out.
 
@@ -341,7 +352,7 @@ core_clk. Table 7 gives the test settings.
    capture    1          0        core_clk, which also clocks the timestamp registers
    =========  =========  =======  ===================================================
 
-The chains hold 1,035 or 1,036 flops each in run r14 (8,283 in all), as the
+The chains hold 1,035 or 1,036 flops each in run r15 (8,283 in all), as the
 project's scan shift simulation of the routed netlist reports. The SRAMs
 are not scanned, and the clock gates pass the clock while scan_en is high. In the RTL
 scan_out is tied low, so that only the routed netlist drives it. A top-level
@@ -356,7 +367,7 @@ are estimates:
 
 - setup and hold slack of every path into or out of an SRAM inside the block
 - the slew at the SRAMs' address, mask and select pins
-- the SRAMs' share of the power (94.4 mW of 127.3 mW in run r14) and so the
+- the SRAMs' share of the power (94.4 mW of 131.9 mW in run r15) and so the
   IR drop
 
 The port figures of Table 5 and the clock insertion of Table 4 do not pass
