@@ -243,8 +243,8 @@ u_emitter/return_q[42] (+0.091 ns).
   stands in signoff/pending. A repeater on the net was not tried.
 - ``make signoff`` did not run from a clean checkout to its end in one
   piece at the final commit (Table 3), and ``signoff run --release`` was
-  not run, since the sign-off fails. CI was not run on the commits of this
-  release.
+  not run, since the sign-off fails. CI ran once, on commit 6d47c08 (8 of
+  8 steps passed).
 - The balance stage legalises its stages without the tie cells' padding
   and relies on the ECO stage to free a stage that abuts a tie cell.
 - Routing a clock net again moves the leaf drivers below it by up to about

@@ -98,8 +98,9 @@ the step before and in the same clone, were:
 one piece at the final commit, and `signoff run --release` was not run,
 since the sign-off fails. runs/signoff.csv was renewed by step 4
 (`--record`), because the 1,207 clock balance stages raised the power by
-3.7%, over the record's 2%. CI was not run on the commits of this release;
-it last ran on commit 2092741 (8 of 8 steps in 19.3 minutes).
+3.7%, over the record's 2%. CI (`.ci/run` in a clean clone of commit
+6d47c08 with an empty HOME, on its default cores) passed 8 of 8 steps in
+about 19 minutes.
 
 Open rows of signoff/pending, each with its figure:
 
