@@ -114,6 +114,95 @@ global_route -start_incremental
 # on the flow's extraction, which the hold repair had not seen on its
 # estimates. Their slew is the tree's to fix.
 repair_design -slew_margin 10 -cap_margin 10
+
+# ---------------------------------------------------------------------------
+# Repeaters on long nets that repair_design leaves over the slew limit
+# ---------------------------------------------------------------------------
+# repair_design judges a net that it visits on its placement estimate, and
+# keeps a net whose estimate is within the limit. In run r15 the net from
+# the buf_8 wire22913 to the clkdlybuf4s25_1 fanout25102, about 500 um,
+# stayed at 0.7516 ns at ss on the extraction through ECO rounds two to
+# four, and the sign-off failed on it. Every load pin of a data net that
+# the extraction still shows over its slew limit after repair_design gets a
+# buf_4 halfway between the driver and those loads, which drives them. The
+# pins are read from the violator report, and a line that does not parse
+# stops the stage. Clock nets are left to the tree, as above.
+proc parse_slew_violators {text} {
+  set pins {}
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max slew" || [regexp {^-+$} $line] || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} $line -> pin]} {
+      error "eco: unparsed line in the slew violator report: $line"
+    }
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  return [parse_slew_violators [sta::redirect_string_end]]
+}
+
+set repeater_cell [lindex [get_lib_cells */sky130_fd_sc_hd__buf_4] 0]
+set repeater_loads [dict create]
+foreach name [slew_violators] {
+  set pin [get_pins $name]
+  if {[llength $pin] != 1} {
+    error "eco: [llength $pin] pins named $name"
+  }
+  if {[get_property $pin direction] ne "input"} {
+    puts "eco: $name is over the slew limit and is no load pin; left to repair_design"
+    continue
+  }
+  if {[llength [get_property $pin clocks]]} {
+    puts "eco: $name is over the slew limit on a clock net; left to the tree"
+    continue
+  }
+  dict lappend repeater_loads [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+}
+set repeaters 0
+dict for {net_name loads} $repeater_loads {
+  set net [$block findNet $net_name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    error "eco: net $net_name has no driver"
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach pin $loads {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {!$found} {
+      error "eco: no location for [get_full_name $pin]"
+    }
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  lassign [$driver getAvgXY] found drv_x drv_y
+  if {!$found} {
+    error "eco: no location for the driver of $net_name"
+  }
+  set count [llength $loads]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {($drv_x + $sum_x / $count) / 2.0 / $dbu}]
+  set y [expr {($drv_y + $sum_y / $count) / 2.0 / $dbu}]
+  incr repeaters
+  set repeater [insert_buffer -buffer_cell $repeater_cell -net [get_nets $net_name] -load_pins $loads \
+                  -location [list $x $y] -buffer_name eco_repeater -net_name eco_repeater_net]
+  puts [format "eco: repeater %s on %s at (%.1f, %.1f) um for %d load pins: %s" [get_full_name $repeater] \
+          $net_name $x $y $count [join [lmap pin $loads {get_full_name $pin}] " "]]
+}
+puts "eco: $repeaters repeaters on nets over the slew limit"
+
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal
 report_figures "after repair, estimated"
 
