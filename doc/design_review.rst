@@ -271,8 +271,8 @@ runs of Tables 1 and 2 pass in the bench check of the sign-off command on
 every run from r10 on. The layout rows are covered as follows.
 
 - R-B1 and R-O5: the capture and write paths of the flow table and the
-  map_ready paths meet setup and hold in the sign-off of run r15, which is
-  the release run (runs/r15-clock-balance.rst).
+  map_ready paths meet setup and hold in the sign-off of run r16, which is
+  the release run (runs/r16-release.rst).
 - R-B2: the SRAM input pin slew is measured by the project's check
   (make check-sram-slew) after routing. The pins stay over the typical
   view's 0.04 ns at ss (0.080 ns in run r13), are held to the SDC's limit
@@ -281,4 +281,5 @@ every run from r10 on. The layout rows are covered as follows.
   by the floorplan check in CI on every placement.
 - R-L4 and S-5: signoff run --early passes in CI in both modes.
 - T-1 to T-7 and B-1 to B-5: the clock check on the routed block of run
-  r15, the release run (runs/r15-clock-balance.rst).
+  r16, the release run (runs/r16-release.rst), which repeats the balance
+  of run r15 (runs/r15-clock-balance.rst) bit for bit. B-2 is not fixed.

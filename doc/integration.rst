@@ -17,25 +17,20 @@ other. Its behaviour at the ports is given in the Appleby-MAPS Interface
 Specification, and its clocks, budgets and floorplan in the Appleby-MAPS
 Block Specification.
 
-The views below come from the routed database of run r15, the release run,
-built in a clean checkout. ``make signoff`` built it up to the clock balance
-and stopped in the first ECO round. The four ECO rounds that it now runs
-were then made in three further steps on that database. The sign-off of run
-r15 ends SIGNOFF FAIL, because 2 pins of net22911 exceed the slew limit of
-0.75 ns at ss_100C_1v60 in both modes (fanout25102/A and its antenna diode
-ANTENNA_4856, 0.7516 ns). Every other check of the sign-off passes. Setup
-and hold are met in both modes at every corner, with a worst setup slack of
-+0.926 ns at ss_100C_1v60 and a worst hold slack of +0.478 ns at
-ss_100C_1v60, +0.187 ns at tt_025C_1v80 and +0.091 ns at ff_n40C_1v95.
-Capacitance, fanout, the port buffers and the skew at the port registers
-(worst 0.110 ns in func and 0.633 ns in shift) are met as well. The
-project's own checks pass on the same database, among them the clock check,
-which finds a core_clk arrival spread of 0.263 ns at ss_100C_1v60 and
-0.134 ns at ff_n40C_1v95 against the specification's target of 0.3 ns. The block
-is not signed off because of the slew of net22911, which stands with its
-figure in signoff/pending.
+The views below come from the routed database of run r16, the release run,
+built by ``make signoff`` in one piece in a clean checkout. Its sign-off
+ends SIGNOFF PASS, and so does the sign-off's release run on the same
+checkout. Setup and hold are met in both modes at every corner, with a
+worst setup slack of +0.917 ns at ss_100C_1v60 and a worst hold slack of
++0.478 ns at ss_100C_1v60, +0.187 ns at tt_025C_1v80 and +0.100 ns at
+ff_n40C_1v95. Slew, capacitance, fanout, the port buffers and the skew at
+the port registers (worst 0.110 ns in func and 0.633 ns in shift) are met
+as well. The project's own checks pass on the same database, among them
+the clock check, which finds a core_clk arrival spread of 0.262 ns at
+ss_100C_1v60 and 0.134 ns at ff_n40C_1v95 against the specification's
+target of 0.3 ns.
 
-Every figure in these notes names its run. The figures of run r15 come from
+Every figure in these notes names its run. The figures of run r16 come from
 build/views/appleby_maps_timing.txt and the logs that ``make views`` writes,
 from ``make views-pins`` and ``make views-slack``, from the sign-off report
 of the same database and from the project's own checks.
@@ -46,7 +41,7 @@ of the same database and from the project's own checks.
 ``make views`` writes the views of the final routed database, 6_final.odb in
 the results folder of the last ECO round (FINAL_VARIANT, eco by default),
 into build/views/. It fails if any of them cannot be built or fails its
-check. It runs on two pinned cores and took 4.1 minutes for run r15. Table
+check. It runs on two pinned cores and took 4.2 minutes for run r16. Table
 1 lists the views and the check that each passes before the target ends.
 
 .. table:: Table 1. Hand-off views
@@ -82,11 +77,11 @@ check. It runs on two pinned cores and took 4.1 minutes for run r15. Table
    =================================  ==========================================  ==========================================
 
 The netlists leave out the fill and tap cells, which have neither a signal
-pin nor a device, and keep the 4,895 antenna diodes (run r15). The
+pin nor a device, and keep the 4,881 antenna diodes (run r16). The
 parasitics are extracted by the same tool, rules and settings as the
 sign-off's: OpenRCX with the PDK's rules.openrcx.sky130A.{max,nom,min}.calibre
 and the PDK's contact resistances for mcon and via to via4, in place of the
-flow's estimates that the database carries. In runs r13 to r15 they equal the
+flow's estimates that the database carries. In runs r13 to r16 they equal the
 sign-off's own extraction line for line but for the date and the hierarchy
 divider, which is kept at ``/``. Each corner takes the RC corner that the sign-off pairs
 with it: ss_100C_1v60 with max, tt_025C_1v80 with nom and ff_n40C_1v95 with
@@ -96,29 +91,29 @@ The constraints are the project's SDC for each mode, evaluated on the routed
 database with all three corners loaded and written out, so that the sign-off procedures
 they source and its reference register become plain constraints. The port
 budgets count from the register clock pin nearest the mean core_clk arrival
-at every corner. In run r15 this is gen_slice[3].u_slice/rec_out[55] in
+at every corner. In run r16 this is gen_slice[3].u_slice/rec_out[55] in
 func and gen_slice[5].u_slice/rec_out[15] in shift. The sign-off picks that
 register per corner, so its setup slack can differ from that with the view
-SDC by a few picoseconds. In run r15 ``make views-slack`` finds a difference
-of up to 2.6 ps (shift at tt_025C_1v80, +7.6457 ns against +7.6431 ns), and
-in func of up to 2.4 ps (tt_025C_1v80, +3.7423 ns against +3.7399 ns). The
-setup slacks at ss_100C_1v60 agree in func and differ by 2.5 ps in shift,
-and the hold slacks agree.
+SDC by a few picoseconds. In run r16 ``make views-slack`` finds a difference
+of up to 2.6 ps: in func at tt_025C_1v80 (+3.7425 ns against +3.7399 ns),
+and in shift at ss_100C_1v60 (+5.8751 ns against +5.8777 ns) and 2.5 ps at
+tt_025C_1v80. The setup slacks at ss_100C_1v60 agree in func, and the hold
+slacks agree.
 
 3 Pins
 ======
 
-The die outline is 3,339.6 um by 2,086.24 um (run r15). Table 2 gives each
+The die outline is 3,339.6 um by 2,086.24 um (run r16). Table 2 gives each
 group of pins with its edge, layer and order. Every signal pin is 2 um deep
 from the edge. The pin order of both streams is the node top's, fixed at RTL freeze
 (Appleby-MAPS Interface Specification, section 2.1). The positions in
-Table 2 are pin centres, measured on the final database of run r15 by
+Table 2 are pin centres, measured on the final database of run r16 by
 ``make views-pins``, and the pitch is the distance between neighbouring
-centres. The abstract of run r15 passes the check of Table 1 on the edges,
+centres. The abstract of run r16 passes the check of Table 1 on the edges,
 layers and order of its 190 signal pins, and its IR analysis feeds 150 VDD
 and 152 VSS points, two at each strap of Table 2.
 
-.. table:: Table 2. Pins (centres, run r15)
+.. table:: Table 2. Pins (centres, run r16)
 
    ===================  =====  =====  =======================================================  =====================
    Group                Edge   Layer  Order                                                    Position (um)
@@ -183,13 +178,13 @@ max_clock_tree_path) and as the block's sign-off timing sees it with 5%
 derates and the clkbuf_8 driver. The mean is the arrival at the registers
 next to the ports, from which the port budgets count.
 
-.. table:: Table 4. Clock insertion in ns, rising edge (run r15)
+.. table:: Table 4. Clock insertion in ns, rising edge (run r16)
 
    ============  ========  ===============  ==============  ======================
    Corner        Clock     Model, min/max   Block, min/max  Mean at port registers
    ============  ========  ===============  ==============  ======================
-   ss_100C_1v60  core_clk  4.217 / 4.467    4.045 / 4.733   4.376
-   tt_025C_1v80  core_clk  2.331 / 2.490    2.234 / 2.636   2.423
+   ss_100C_1v60  core_clk  4.218 / 4.467    4.045 / 4.733   4.376
+   tt_025C_1v80  core_clk  2.332 / 2.490    2.235 / 2.636   2.423
    ff_n40C_1v95  core_clk  1.510 / 1.638    1.447 / 1.734   1.584
    ss_100C_1v60  ts_clk    1.449 / 1.460    1.415 / 1.575   1.495
    tt_025C_1v80  ts_clk    0.789 / 0.795    0.770 / 0.857   0.814
@@ -197,14 +192,14 @@ next to the ports, from which the port budgets count.
    ============  ========  ===============  ==============  ======================
 
 The project's clock check times core_clk to every register and SRAM clock pin
-in func, with the sign-off's extraction of each corner. In run r15 the
-arrival lies between 4.470 and 4.733 ns at ss_100C_1v60, 2.469 and 2.637 ns
-at tt_025C_1v80 and 1.600 and 1.734 ns at ff_n40C_1v95, a spread of 0.263,
-0.168 and 0.134 ns. The specification's targets are an insertion of at most
+in func, with the sign-off's extraction of each corner. In run r16 the
+arrival lies between 4.471 and 4.733 ns at ss_100C_1v60, 2.470 and 2.636 ns
+at tt_025C_1v80 and 1.600 and 1.734 ns at ff_n40C_1v95, a spread of 0.262,
+0.166 and 0.134 ns. The specification's targets are an insertion of at most
 5.0 ns at ss_100C_1v60 and a spread of at most 0.3 ns at ss_100C_1v60 and
 ff_n40C_1v95, so both are met. The spread at ss_100C_1v60 meets its target
 only with the sign-off's extraction. With the flow's own parasitics of the
-same database the check gives 0.350 ns (run r15).
+same database the check gives 0.349 ns (run r16).
 
 5 Timing model
 ==============
@@ -224,7 +219,7 @@ block's pin the data must arrive, and hold how long after it the data must
 stay, both without uncertainty. Clock-to-output counts from the same edge at
 20 fF. Each figure is the worst of its group.
 
-.. table:: Table 5. Model against block in func, ns (run r15)
+.. table:: Table 5. Model against block in func, ns (run r16)
 
    ==========  ===============  ================  ================  ================
    Ports       Figure           ss_100C_1v60      tt_025C_1v80      ff_n40C_1v95
@@ -246,7 +241,7 @@ stay, both without uncertainty. Clock-to-output counts from the same edge at
                min
    ==========  ===============  ================  ================  ================
 
-In run r15 the model is the more optimistic in every figure but the hold of
+In run r16 the model is the more optimistic in every figure but the hold of
 the timestamp inputs, by 0.16 to 0.43 ns at ss_100C_1v60, 0.10 to 0.24 ns at
 tt_025C_1v80 and 0.05 to 0.15 ns at ff_n40C_1v95. For the timestamp hold it
 is the more pessimistic, by 0.013, 0.016 and 0.022 ns. The difference has two
@@ -260,12 +255,12 @@ the buf_2 delays the data by more than the clkbuf_8 delays the clock, so the
 drivers lower the block's hold figure. At the timestamp inputs they lower it
 by more than the derate raises it. Timed without derates and drivers, the
 block gives the model's figures to within 0.1 ps for setup and hold, 4.7 ps
-for clock-to-output at the stream ports and 4.3 ps at scan_out (run r15),
+for clock-to-output at the stream ports and 4.3 ps at scan_out (run r16),
 which ``make views`` checks. The shift models agree with the block in the same way.
 
 At the top, a 5% cell derate on the model's arcs restores the block's
 clock-to-output but for the clkbuf_8 driver (7.121 x 1.05 = 7.48 ns against
-7.52 ns at ss_100C_1v60, run r15). It does not restore setup and hold,
+7.52 ns at ss_100C_1v60, run r16). It does not restore setup and hold,
 which are checks: a top timed with the models must add the difference of
 Table 5 to the model's setup and hold, or take the block's figures. Sign-off of the top times the block flat with the netlist,
 the SPEF and the view SDC.
@@ -285,7 +280,7 @@ registers (Table 4). The top's tree must deliver core_clk to the block's pin
 about one insertion earlier than to its own registers on the streams. With
 the pin so balanced the hold figures of Table 5 fall below the mean arrival
 at every corner (3.576 - 4.376 = -0.800 ns for the request stream at
-ss_100C_1v60, run r15), so a top path of zero delay meets hold.
+ss_100C_1v60, run r16), so a top path of zero delay meets hold.
 
 map_ready is not registered at its pin and drives the enables of the MAP
 output register directly. The framer's ready register therefore starts a
@@ -314,7 +309,7 @@ for VSS). Table 6 gives its result against the limit of 3% per rail, which is
 this level's share of the chip's drop. The drop in the top's grid up to the
 block's edges adds to it and must fit in the top's own share.
 
-.. table:: Table 6. Static IR drop at tt_025C_1v80 on the workload (run r15)
+.. table:: Table 6. Static IR drop at tt_025C_1v80 on the workload (run r16)
 
    ======  =====================  ================  ==============================================
    Rail    Drop                   Limit             Worst point
@@ -324,7 +319,7 @@ block's edges adds to it and must fit in the top's own share.
    ======  =====================  ================  ==============================================
 
 The power on the workload run of the testbench at tt_025C_1v80, mode func,
-is 131.9 mW (run r15). Of it 94.4 mW is the SRAMs' own figure, 24.8 mW the
+is 131.9 mW (run r16). Of it 94.4 mW is the SRAMs' own figure, 24.8 mW the
 clock network and 0.18 mW leakage. The activity comes from a simulation
 without cell delays, so glitch power is left out.
 
@@ -352,7 +347,7 @@ core_clk. Table 7 gives the test settings.
    capture    1          0        core_clk, which also clocks the timestamp registers
    =========  =========  =======  ===================================================
 
-The chains hold 1,035 or 1,036 flops each in run r15 (8,283 in all), as the
+The chains hold 1,035 or 1,036 flops each in run r16 (8,283 in all), as the
 project's scan shift simulation of the routed netlist reports. The SRAMs
 are not scanned, and the clock gates pass the clock while scan_en is high. In the RTL
 scan_out is tied low, so that only the routed netlist drives it. A top-level
@@ -367,7 +362,7 @@ are estimates:
 
 - setup and hold slack of every path into or out of an SRAM inside the block
 - the slew at the SRAMs' address, mask and select pins
-- the SRAMs' share of the power (94.4 mW of 131.9 mW in run r15) and so the
+- the SRAMs' share of the power (94.4 mW of 131.9 mW in run r16) and so the
   IR drop
 
 The port figures of Table 5 and the clock insertion of Table 4 do not pass

@@ -459,7 +459,9 @@ spread at ss is within 0.26 ns, which leaves 0.04 ns of the target for
 the ECO rounds, or after four rounds. The result with the least spread
 goes on to the ECO rounds, and the sign-off fails at its end if that
 spread is over 0.3 ns. The ECO rounds then repair hold and slew against the
-balanced tree.
+balanced tree; a data net that the extraction still shows over the slew
+limit after repair_design gets a buf_4 repeater halfway between its driver
+and the loads over the limit.
 
 Table 10 gives the targets of the tree, which the project's clock check
 judges on the routed block with the sign-off extraction of each corner.

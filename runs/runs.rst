@@ -37,3 +37,6 @@ which each later sign-off is compared.
    "r15c", "clock balance trial, round 2 (stopped)", "not timed", "not timed", "not timed", "n/a", "0 (router)", "not recorded", "r15-clock-balance.rst"
    "r15d", "clock balance trial, one round after review", "+1.227 (flow extraction)", "0", "+0.048 (flow extraction)", "n/a", "0 (router)", "not recorded", "r15-clock-balance.rst"
    "r15", "release 1.1: clock balance, four ECO rounds, full sign-off (fails on one net's slew)", "+0.926", "0", "+0.091", "0", "0", "504,559", "r15-clock-balance.rst"
+   "r16a", "ECO trial, one round with the repeater on r15's final database", "+0.92 (own timing, sign-off rules' extraction)", "0", "+0.48 (ss, own timing)", "n/a", "0 (router)", "not recorded", "r16-release.rst"
+   "r16b", "ECO rounds two to four again from r15's first round, full sign-off (fails on the stale pending row alone)", "+0.917", "0", "+0.100", "0", "0", "504,511", "r16-release.rst"
+   "r16", "release 1.1: make signoff from a clean checkout, signoff run --release", "+0.917", "0", "+0.100", "0", "0", "504,511", "r16-release.rst"

@@ -13,45 +13,44 @@ MAP message per channel on a 64-bit stream to the downstream framer. The
 block is one flat level, `appleby_maps`, on sky130_fd_sc_hd with a
 yield-approved cell subset and ten 512x32 SRAMs, at 80 MHz.
 
-![Routed layout, run r15](runs/r15/routed.png)
+![Routed layout, run r16](runs/r16/routed.png)
 
-Run r15 as routed: ten SRAMs in three bands, met1 to met4 signal routing and
+Run r16 as routed: ten SRAMs in three bands, met1 to met4 signal routing and
 the met5 supply straps.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure
-measured on run r15, the release run of release 1.1 (see its section
-below). Its sign-off ends **SIGNOFF FAIL** on the slew of one net, 1.6 ps
-over the limit, and passes every other check. Every own check passes, the
-clock check included.
+measured on run r16, the release run of release 1.1 (see its section
+below). Its sign-off ends **SIGNOFF PASS**, and so does `signoff run
+--release`. Every own check passes, the clock check included.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk at ss_100C_1v60 | 12.5 ns, 375 ps setup uncertainty, 5%/10% derates | setup WNS +0.926 ns (func), +5.878 ns (shift), extracted | r15 |
-| Hold at ss and ff | 50 ps uncertainty, no miss | met: +0.478 ns (ss), +0.187 ns (tt), +0.091 ns (ff), both modes | r15 |
-| Shift mode at 20 MHz | setup and hold met | met | r15 |
-| MAP set within 2,600 cycles of the trigger | 2,600 | 877 (heaviest reachable set) | r15, bench test=workload |
-| Cells | about 36,000 (ceiling 72,000) | 35,491 at synthesis; 52,609 placed (4,895 antenna diodes, 1,207 clock balance stages, tree, repair) | r15 |
-| Outline | 1.6:1 at 46% starting utilization, at most 6,970,000 um2 | 3,339.6 x 2,086.24 um (6,967,207 um2), 49.8% routed | r15 |
-| Full scan | 8 chains, balanced to one flop | 8 chains of 1,035 to 1,036; shift simulation on the kit's models passes on the routed netlist | r15 |
-| Cells off the approved subset | 0 | 0 in the routed netlist and in the GDS | r15 |
-| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% lines, 99.26% branches, 100% and 100% | r15 |
-| Routing | met1 to met4, no violation | 0 overflow, 0 router and DRC violations, LVS clean | r15 |
-| Antennas | no violation | 0 nets | r15 |
-| Static IR drop | 3% per rail | 0.39% (7.04 mV), fed at the met5 strap ends only | r15 |
-| Slew and capacitance | Liberty and 0.75 ns (SDC) | **missed at ss**: 2 pins (one net) at 0.7516 ns; met at tt and ff, capacitance met | r15 |
-| Port registers near the mean clock arrival | within 0.5 ns | met in func (sign-off clocks check); worst over both modes 0.633 ns, in shift, where the bar is 1.5 ns | r15 |
-| Clock insertion (Block Specification, section 6.2) | at most 5.0 ns at ss | 4.470 to 4.733 ns (sign-off extraction, own check) | r15 |
-| Clock arrival spread (section 6.2) | at most 0.3 ns at ss and ff | met: 0.263 ns at ss, 0.134 ns at ff (0.168 ns at tt) | r15 |
-| Clock pin slew at tt | 150 ps | 136 ps | r15 |
-| SRAM input slew (review finding R-B2) | 0.04 ns in the typical view | 0.079 ns worst at ss, 0.038 ns at ff; pins listed under [[timing.macro_pin]] | r15 |
-| Power (tt, workload) | reported | 131.9 mW, 94.4 of it the SRAMs' own figure (estimate) | r15 |
+| core_clk at ss_100C_1v60 | 12.5 ns, 375 ps setup uncertainty, 5%/10% derates | setup WNS +0.917 ns (func), +5.878 ns (shift), extracted | r16 |
+| Hold at ss and ff | 50 ps uncertainty, no miss | met: +0.478 ns (ss), +0.187 ns (tt), +0.100 ns (ff), both modes | r16 |
+| Shift mode at 20 MHz | setup and hold met | met | r16 |
+| MAP set within 2,600 cycles of the trigger | 2,600 | 877 (heaviest reachable set) | r16, bench test=workload |
+| Cells | about 36,000 (ceiling 72,000) | 35,491 at synthesis; 52,595 placed (4,881 antenna diodes, 1,207 clock balance stages, tree, repair) | r16 |
+| Outline | 1.6:1 at 46% starting utilization, at most 6,970,000 um2 | 3,339.6 x 2,086.24 um (6,967,207 um2), 49.8% routed | r16 |
+| Full scan | 8 chains, balanced to one flop | 8 chains of 1,035 to 1,036; shift simulation on the kit's models passes on the routed netlist | r16 |
+| Cells off the approved subset | 0 | 0 in the routed netlist and in the GDS | r16 |
+| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% lines, 99.26% branches, 100% and 100% | r16 |
+| Routing | met1 to met4, no violation | 0 overflow, 0 router and DRC violations, LVS clean | r16 |
+| Antennas | no violation | 0 nets | r16 |
+| Static IR drop | 3% per rail | 0.39% (7.04 mV), fed at the met5 strap ends only | r16 |
+| Slew and capacitance | Liberty and 0.75 ns (SDC) | met at every corner, capacitance met | r16 |
+| Port registers near the mean clock arrival | within 0.5 ns | met in func (sign-off clocks check); worst over both modes 0.633 ns, in shift, where the bar is 1.5 ns | r16 |
+| Clock insertion (Block Specification, section 6.2) | at most 5.0 ns at ss | 4.471 to 4.733 ns (sign-off extraction, own check) | r16 |
+| Clock arrival spread (section 6.2) | at most 0.3 ns at ss and ff | met: 0.262 ns at ss, 0.134 ns at ff (0.166 ns at tt) | r16 |
+| Clock pin slew at tt | 150 ps | 136 ps | r16 |
+| SRAM input slew (review finding R-B2) | 0.04 ns in the typical view | 0.079 ns worst at ss, 0.038 ns at ff; pins listed under [[timing.macro_pin]] | r16 |
+| Power (tt, workload) | reported | 131.9 mW, 94.4 of it the SRAMs' own figure (estimate) | r16 |
 
-Figures come from `signoff run` on the final database of r15 and from the
+Figures come from `signoff run` on the final database of r16 and from the
 project's own checks on the same database. Every figure that rests on the
-SRAMs' typical-only view is an estimate. The run record is
-runs/r15-clock-balance.rst.
+SRAMs' typical-only view is an estimate. The run records are
+runs/r16-release.rst and, for the clock balance, runs/r15-clock-balance.rst.
 
 ## Status
 
@@ -63,50 +62,52 @@ commit message. The node top's pin order of both streams is fixed with it
 and so is the die outline.
 
 Closed since release 1.0: the core_clk arrival spread at ss, 0.754 ns in
-r14, is now 0.263 ns. The tree is balanced again on the routed
+r14, is now 0.262 ns. The tree is balanced again on the routed
 block with the sign-off's extraction (`make clock-balance`, Block
 Specification, section 6.2): delay stages in front of spine splits, taps
-and leaf drivers, in four rounds in r15. Open, with its figure in
-signoff/pending: the slew of one net at ss, 1.6 ps over the limit (see the
-release section).
+and leaf drivers, in four rounds. The slew of one 500 um net at ss, which
+failed the sign-off of r15 by 1.6 ps, is met since the ECO stage puts a
+repeater on a data net that the extraction still shows over the limit
+after repair_design. signoff/pending holds no row.
 
 `make signoff` rebuilds every stage to GDS, balances the clock tree on the
 routed block, runs four rounds of the ECO stage on the result, each on an
-extraction by the sign-off's rules, runs the sign-off command on the last
+extraction by the sign-off's rules (repair_design, a repeater on each data
+net still over the slew limit, hold repair), runs the sign-off command on the last
 round's result and then the own checks (cell check on netlist and GDS, scan
 shift, four-state simulation, SRAM pin slew, clock tree and their
 selftests), and fails at the end if any of them failed.
 
 ## Release 1.1
 
-Release 1.1 is the routed database of run r15, built in a clean clone on
-eight pinned threads (cores 7 to 14; the own checks on three). The block
-is **not signed off**: the sign-off fails on one net whose slew is 1.6 ps
-over the SDC's 0.75 ns limit at ss, which stands in signoff/pending. The
-run did not go through in one piece. Its steps, each on the database of
-the step before and in the same clone, were:
+Release 1.1 is the routed database of run r16: `make signoff` in a clean
+clone of commit 04c0198, with the locked limits beside it, on eight pinned
+threads (cores 7 to 14; the own checks on cores 4 to 6), from an empty
+build folder. It ran in one piece in 2 h 53 min and ended with **SIGNOFF PASS**
+(31 checks passed; frozen, levels and faults not applicable) and every own
+check passing. `signoff run signoff/appleby_maps.toml --release --out
+build/signoff/release` in the same checkout, started once the sign-off of
+`make signoff` had ended (beside its own checks, on the same eight cores),
+gave **SIGNOFF PASS** (31 checks passed) in 24 min. `make views`, `make
+views-pins` and `make views-slack` were built from the same database.
 
-| Step | Commit | Command | Outcome | Wall time |
-|---|---|---|---|---|
-| 1 | 0a7ddad, then 1527807 | `make signoff` | started at 0a7ddad, stopped during placement and started again at 1527807, which changes no flow input, so the stages already built were kept. Flow to the routed block, bit-identical to r14's, then the clock balance: 0.757, 0.449, 0.330, 0.271 and 0.259 ns at ss. Stopped in the first ECO round (DPL-0033, a balance stage beside a tie cell) | 1 h 39 min |
-| 2 | 2ce2618 | the rest of `make signoff` from the balanced block: two ECO rounds, then `signoff run` | SIGNOFF FAIL on electrical (2 pins over the slew limit) and record (power 131.9 mW against the recorded 127.3); the own checks were not run on this block | 59 min |
-| 3 | 715c620 | a third ECO round, `signoff run --record`, own checks | sign-off stopped before DRC, once electrical had failed (8 pins 10 ps over the slew limit); own checks all passed | 23 min |
-| 4 | fe3f18b | a fourth ECO round (round three's folder renamed eco_3, as fe3f18b names it), `signoff run --record`, own checks | SIGNOFF FAIL on electrical alone (2 pins of one net 1.6 ps over the slew limit at ss), 29 checks pass, runs/signoff.csv renewed; every own check passes | 36 min (ECO round 12 min, sign-off 24 min; own checks beside it) |
-| views | fe3f18b | `make views`, `make views-pins`, `make views-slack` | every view built and checked | 4.5 min, 2 cores |
+| Stage of `make signoff` | Outcome | Wall time |
+|---|---|---|
+| flow to the routed block | routed database bit-identical to r14's and r15's | 47 min |
+| clock balance, four rounds | 0.757, 0.449, 0.330, 0.271 and 0.259 ns at ss; clock_4 kept, 1,207 stages | 50 min |
+| four ECO rounds | one repeater on net22911 in round two; no pin over the slew limit from round three on | 39 min |
+| `signoff run` | SIGNOFF PASS | 26 min |
+| own checks | all pass | 10 min |
 
-`make signoff` has therefore not run from a clean checkout to its end in
-one piece at the final commit, and `signoff run --release` was not run,
-since the sign-off fails. runs/signoff.csv was renewed by step 4
-(`--record`), because the 1,207 clock balance stages raised the power by
-3.7%, over the record's 2%. CI (`.ci/run` in a clean clone of commit
-6d47c08 with an empty HOME, on its default cores) passed 8 of 8 steps in
-about 19 minutes.
+runs/signoff.csv still holds the figures of run r15, and the record check
+passed against them (power 131.94 mW against 131.94, setup slack +0.917 ns
+against +0.926). CI (`.ci/run` in a clean clone of commit 04c0198 with an
+empty HOME, pinned to cores 0 to 6) passed 8 of 8 steps in 19 minutes.
+The commits after 04c0198 change documents and run records only.
 
-Open rows of signoff/pending, each with its figure:
-
-- `appleby_maps:electrical:slew/*`: fanout25102/A and its antenna diode at
-  0.7516 ns at ss against 0.75 ns, at the end of a 500 um net from the
-  buf_8 wire22913. Three ECO rounds left it.
+Run r15, the first release run of release 1.1, failed its sign-off on the
+slew of that one net and did not run in one piece; its steps are in its
+run record.
 
 ## Layout of the repository
 
