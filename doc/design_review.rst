@@ -328,6 +328,69 @@ clkbuf_2 stages drive no register and their output slew is at most
 2.87 for the tree's other stages, moves a register by less than 0.01 ns
 for each stage.
 
+5.1 Second clock power review
+-----------------------------
+
+The second change to the tree's method groups registers, gate copies and
+tap loads by the cut that needs the fewest drivers at the load limit
+instead of the median, takes clkbuf_1 for the builder's delay stages in
+front of taps and leaf drivers, and lets the balance of the routed block
+choose clkbuf_1 stages as well (Block Specification, section 6.2). It was
+reviewed against the requirements and the specification by reading the
+change, running its procedures on test groups of 2,500 to 8,000 entries,
+and reading the log and power estimate of the change's trial on the
+placement of run r17 (trial r18a). Table 5 gives the findings.
+
+.. table:: Table 5. Second clock power review findings
+
+   +------------+------------------------------------+----------+----------------------------------------+------------------------------------+
+   | Id         | Failing case                       | Severity | Fix                                    | Covered by                         |
+   +============+====================================+==========+========================================+====================================+
+   | C-7        | Fuller groups leave little slew    | serious  | The limits stay, since the median cut  | clock check slew table at tt of    |
+   |            | margin: a clkbuf_8 leaf reaches    |          | already made groups up to the limit    | runs r18 and r19                   |
+   |            | 140 ps at tt at 0.075 pF, and a    |          | and run r17's worst pin was 137 ps.    |                                    |
+   |            | group estimated at 0.074 pF that   |          | On placement estimates the worst pin   |                                    |
+   |            | routes 7 fF heavier reaches the    |          | at tt is 133 ps with the new groups    |                                    |
+   |            | 150 ps bar. Test groups had 200 of |          | and 136 ps with the old. The routed    |                                    |
+   |            | 242 groups over 90% of the limit,  |          | runs decide; a miss there lowers the   |                                    |
+   |            | against 30 of 352.                 |          | packing target below the limit.        |                                    |
+   +------------+------------------------------------+----------+----------------------------------------+------------------------------------+
+   | C-8        | The trial stopped at the clock     | serious  | The balance planner was run on the     | runs r18 and r19, sections 3 and 4 |
+   |            | tree. Nothing showed the routed    |          | routed nodes of run r17 with and       | of their record                    |
+   |            | spread, hold at ff, slew at tt or  |          | without clkbuf_1 (545 stages either    |                                    |
+   |            | the balance planner with clkbuf_1, |          | way, 344 of them clkbuf_1, 29% less    |                                    |
+   |            | and the power estimate left out    |          | stage energy), and the tree was timed  |                                    |
+   |            | the balance stages.                |          | on the global routes of the trial      |                                    |
+   |            |                                    |          | before the full runs.                  |                                    |
+   +------------+------------------------------------+----------+----------------------------------------+------------------------------------+
+   | C-9        | Comments and section 6.2 still     | minor    | Both rewritten: the grouping, the      | this review                        |
+   |            | described clkbuf_2 stages and left |          | clkbuf_1 stages and their wire, and    |                                    |
+   |            | clkbuf_1 out of the tree.          |          | the stage kinds of the balance.        |                                    |
+   +------------+------------------------------------+----------+----------------------------------------+------------------------------------+
+   | C-10       | A clkbuf_1 stage with no wire runs | minor    | Builder stages drive 25 to 50 um of    | clock check spread at ff of runs   |
+   |            | fast at ff: 0.26 ns at ss gives    |          | wire, and a tap takes one stage for    | r18 and r19                        |
+   |            | 0.071 ns at ff against about       |          | each 0.35 ns it is early. The          |                                    |
+   |            | 0.094 ns for the rest of the tree, |          | balance's stages keep 15 um; their ff  |                                    |
+   |            | 0.02 ns early per stage.           |          | error is left to the spread margin at  |                                    |
+   |            |                                    |          | ff (0.125 of 0.3 ns in run r17).       |                                    |
+   +------------+------------------------------------+----------+----------------------------------------+------------------------------------+
+   | C-11       | The tie-break comment said "closest| minor    | The comment now says what the code     | this review                        |
+   |            | to full", but for a part over the  |          | does, which gave fewer groups on the   |                                    |
+   |            | limit the code scores the amount   |          | test groups (242 against 287).         |                                    |
+   |            | over a whole number of drivers.    |          |                                        |                                    |
+   +------------+------------------------------------+----------+----------------------------------------+------------------------------------+
+   | C-12       | Entries with one coordinate kept   | minor    | Entries are sorted on the other axis   | this review                        |
+   |            | their input order, so a cut inside |          | first, then on the cut axis.           |                                    |
+   |            | a column split it arbitrarily.     |          |                                        |                                    |
+   +------------+------------------------------------+----------+----------------------------------------+------------------------------------+
+
+The review found sound: the cut's running loads equal the group load of
+each part to 6e-17 pF, both parts of a cut are never empty, a single
+entry over the limit ends as a group of its own, and the split takes
+0.4 to 0.7 s on this block's registers. It also noted, not changed, that
+a test clock mux without registers would fail in the grouping, as it did
+before.
+
 6 Status
 ========
 

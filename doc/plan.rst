@@ -417,7 +417,13 @@ driver is a clkbuf_8 over ungated registers, a clock gate beside its own
 registers, or a buffer beside an SRAM clock pin. A gate whose registers are
 spread wider than its load limit is copied, each copy with the same enable
 and test enable, so that every gate drives its registers directly. The test
-clock mux stands where a tap would.
+clock mux stands where a tap would. Registers, gate copies and tap loads
+are grouped by cutting each group along its longer side where the two
+parts need the fewest drivers at the load limit, and of those cuts at the
+one that leaves a part closest to full. A driver's input pin and internal
+power switch in every cycle whatever it drives, so fuller groups save
+power. On the placement of run r17 this gives 271 leaf drivers, 883 gate
+copies and 222 taps, against 320, 1,138 and 317 with a cut at the median.
 
 The spines differ in their distance from the clock pin, and the two
 halves of a spine in their load (the spine between the map rows carries a
@@ -429,16 +435,17 @@ follows the trunk's from ss to ff. Every half is fed up to the latest half
 without its feed, in three passes, so that a shift of the whole trunk adds
 no feed. The taps are then sized for delay (clkbuf_8, 4 or 2) toward the
 mean arrival of all registers, and a tap that is early by more than
-0.15 ns gets clkbuf_2 stages of its own, each driving up to 100 um of
+0.15 ns gets clkbuf_1 stages of its own, each driving up to 50 um of
 wire. One that comes out late by as much loses its stage again. The leaf
 drivers come last, in passes of their own, sized within the loads that
 keep their clock pins inside the slew bar (clkbuf_8, 4 or 2, and
-sdlclkp_4 or 2) and given a clkbuf_2 stage when early, so that no pass
-corrects the same register twice. A clkbuf_2 stage
-gives about 0.22 ns at ss plus 1.2 ns/mm of the wire it drives, for a
-third of a clkbuf_8's power. The balance is timed at ss on placement
-estimates with the wire parasitics of each corner fitted to the sign-off
-extraction.
+sdlclkp_4 or 2) and given a clkbuf_1 stage when early, so that no pass
+corrects the same register twice. A clkbuf_1 stage gives about 0.27 ns
+at ss plus 2.2 ns/mm of the wire it drives, for 0.62 of a clkbuf_2's
+energy and a fifth of a clkbuf_8's. Its wire is held to 50 um, about
+0.3 ns of output slew at ss, where its delay from ss to ff follows a
+clkbuf_2's. The balance is timed at ss on placement estimates with the
+wire parasitics of each corner fitted to the sign-off extraction.
 
 The nets from the root to the taps are routed at twice the minimum
 spacing. The level-3 spine nets of run r16 were all 830 um long, yet
@@ -461,8 +468,8 @@ stages of its own has moved past that. Stages are added from the top down,
 in front of the spine splits, then the taps, then the leaf drivers. Each
 node takes the least delay that any of its leaf drivers still needs to
 reach the middle of the window, and a node that needs less than 0.1 ns
-gets none. A node's stages are one to three clock buffers (clkbuf_8, 4 or
-2) beside it. Their delay is read from the Liberty tables at the node's
+gets none. A node's stages are one to three clock buffers (clkbuf_8, 4, 2
+or 1) beside it. Their delay is read from the Liberty tables at the node's
 timed input slew and the load of the next stage, less what the node itself
 gains from the sharper slew and less 0.017 ns, the median error of the
 trial rounds. A stage's input pin also replaces the node's on the net
@@ -472,7 +479,8 @@ the plan of each level is repeated with that change until it holds. Where
 most leaf drivers of a node with stages of an earlier round lie more than
 0.02 ns past the window, those stages are replaced. Of the stage chains
 whose delay comes within 0.03 ns of the best, the one of least internal
-energy is taken (a clkbuf_8 takes 3.3 times a clkbuf_2's). The stages are
+energy is taken (a clkbuf_8 takes 3.3 times a clkbuf_2's, a clkbuf_1
+0.62 of it). The stages are
 legalised with every existing cell locked, and only the changed clock nets
 are routed again, on met2 to met4 like every clock net. Routing the net
 above a node again can move the node's siblings by up to about 0.1 ns, and

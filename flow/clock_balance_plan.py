@@ -10,12 +10,14 @@ import re
 import statistics
 import sys
 
-STAGE_KINDS = ["sky130_fd_sc_hd__clkbuf_8", "sky130_fd_sc_hd__clkbuf_4", "sky130_fd_sc_hd__clkbuf_2"]
+STAGE_KINDS = ["sky130_fd_sc_hd__clkbuf_8", "sky130_fd_sc_hd__clkbuf_4", "sky130_fd_sc_hd__clkbuf_2",
+               "sky130_fd_sc_hd__clkbuf_1"]
 
 # Internal energy of a stage per clock cycle relative to a clkbuf_2's, from
 # the tt Liberty tables at 0.15 ns input slew and 6 fF. Of the chains whose
 # delay lies within CLOSE of the need, the one of least energy is taken.
-STAGE_ENERGY = {"sky130_fd_sc_hd__clkbuf_8": 3.3, "sky130_fd_sc_hd__clkbuf_4": 1.7, "sky130_fd_sc_hd__clkbuf_2": 1.0}
+STAGE_ENERGY = {"sky130_fd_sc_hd__clkbuf_8": 3.3, "sky130_fd_sc_hd__clkbuf_4": 1.7, "sky130_fd_sc_hd__clkbuf_2": 1.0,
+                "sky130_fd_sc_hd__clkbuf_1": 0.62}
 CLOSE = 0.03
 INVERTING = re.compile(r"__(clk)?inv_\d+$")
 WIRE_CAP_PER_UM = 0.00021

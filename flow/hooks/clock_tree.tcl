@@ -18,7 +18,7 @@
 global block db dbu core_x0 core_y0 core_x1 core_y1 site_width row_height \
   macro_boxes wire_cap_per_um sized_buffers leaf_sizes spines slot_width node_index \
   trunk_master pad_master trunk_heights feed_nets feed_stages spine_inputs \
-  pad_index centre_x tap_pad_index node_pad_master
+  pad_index centre_x tap_pad_index node_pad_master node_pad_reach
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -45,8 +45,9 @@ set gate_clone_name sky130_fd_sc_hd__sdlclkp_4
 # Delay at ss as a + b * load (pF), from the Liberty tables at 0.3 ns input
 # slew, for the tap and SRAM buffers that are sized for delay.
 # Each is used up to the load at which its output slew reaches 0.6 ns.
-# clkbuf_1 is left out: its delay at light load does not track the
-# others' from ss to ff.
+# clkbuf_1 is left out here: its delay at light load does not track the
+# others' from ss to ff. It serves only as a delay stage with wire of its
+# own (below).
 set sized_buffers {
   sky130_fd_sc_hd__clkbuf_8 0.300 1.90 0.25
   sky130_fd_sc_hd__clkbuf_4 0.320 3.30 0.13
@@ -295,6 +296,69 @@ proc bisect {entries limit} {
                  [bisect [lrange $sorted $half end] $limit]]
 }
 
+# Loads of the first 1, 2, ... entries of a sorted list, by a running
+# bounding box
+proc running_loads {entries} {
+  global wire_cap_per_um dbu
+  set loads {}
+  set cap 0.0
+  set count 0
+  foreach entry $entries {
+    lassign $entry x y pin
+    if {$count == 0} {
+      set x0 $x; set x1 $x; set y0 $y; set y1 $y
+    }
+    set x0 [expr {min($x0, $x)}]; set x1 [expr {max($x1, $x)}]
+    set y0 [expr {min($y0, $y)}]; set y1 [expr {max($y1, $y)}]
+    set cap [expr {$cap + $pin}]
+    incr count
+    set width  [expr {($x1 - $x0) / double($dbu)}]
+    set height [expr {($y1 - $y0) / double($dbu)}]
+    set wire [expr {$width + $height + 0.5 * sqrt(max(0, $count - 2) * $width * $height)}]
+    lappend loads [expr {$cap + $wire * $wire_cap_per_um}]
+  }
+  return $loads
+}
+
+# Splits along the longer side where the two parts need the fewest drivers
+# at the limit. Ties go to the cut where a part comes nearest a whole
+# number of drivers: just under the limit, or just over a multiple of it
+# for a part that is split again, since the split shrinks its wire. A
+# median cut leaves most parts near half the limit, and each driver's input
+# switches every cycle whatever it drives.
+proc fill {entries limit} {
+  if {[llength $entries] < 2 || [cluster_load $entries] <= $limit} {
+    return [list $entries]
+  }
+  set xs {}; set ys {}
+  foreach entry $entries {
+    lappend xs [lindex $entry 0]
+    lappend ys [lindex $entry 1]
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis   [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis [lsort -integer -index [expr {1 - $axis}] $entries]]
+  set count  [llength $sorted]
+  set before [running_loads $sorted]
+  set after  [lreverse [running_loads [lreverse $sorted]]]
+  set best_cut 0
+  for {set cut 1} {$cut < $count} {incr cut} {
+    set first  [lindex $before [expr {$cut - 1}]]
+    set second [lindex $after $cut]
+    set parts  [expr {int(ceil($first / $limit)) + int(ceil($second / $limit))}]
+    set slack  [expr {min($first > $limit ? fmod($first, $limit) : $limit - $first,
+                          $second > $limit ? fmod($second, $limit) : $limit - $second)}]
+    if {$best_cut == 0 || $parts < $best_parts || ($parts == $best_parts && $slack < $best_slack)} {
+      set best_cut   $cut
+      set best_parts $parts
+      set best_slack $slack
+    }
+  }
+  return [concat [fill [lrange $sorted 0 [expr {$best_cut - 1}]] $limit] \
+                 [fill [lrange $sorted $best_cut end] $limit]]
+}
+
 proc entries_of {iterms} {
   set entries {}
   foreach iterm $iterms {
@@ -352,7 +416,7 @@ set leaf_inputs {}
 
 # Ungated registers
 set leaf_index 0
-foreach cluster [bisect [entries_of $flops] $leaf_cap_limit] {
+foreach cluster [fill [entries_of $flops] $leaf_cap_limit] {
   set leaf [place_cell $leaf_master "clock_leaf_$leaf_index" [cluster_centre $cluster]]
   set net [[cell_output $leaf] getNet]
   foreach entry $cluster {
@@ -374,7 +438,7 @@ foreach iterm $gates {
     lappend leaf_inputs $iterm
     continue
   }
-  set clusters [bisect [entries_of $registers] $gate_cap_limit]
+  set clusters [fill [entries_of $registers] $gate_cap_limit]
   lassign [legal_point {*}[cluster_centre [lindex $clusters 0]]] x y
   $gate setLocation $x $y
   foreach cluster [lrange $clusters 1 end] {
@@ -501,7 +565,7 @@ foreach iterm $muxes {
     $load disconnect
   }
   set inputs {}
-  foreach cluster [bisect [entries_of $registers] $leaf_cap_limit] {
+  foreach cluster [fill [entries_of $registers] $leaf_cap_limit] {
     set leaf [place_cell $leaf_master "clock_mux_leaf_$mux_index" [cluster_centre $cluster]]
     foreach entry $cluster {
       [lindex $entry 3] connect [[cell_output $leaf] getNet]
@@ -530,7 +594,7 @@ foreach entry [entries_of $leaf_inputs] {
 set tap_index 0
 dict for {key entries} $slots {
   lassign $key spine slot
-  foreach cluster [bisect $entries $tap_cap_limit] {
+  foreach cluster [fill $entries $tap_cap_limit] {
     set load [cluster_load $cluster]
     set tap [place_cell [sized_buffer $load $tap_target] "clock_tap_$tap_index" [cluster_centre $cluster]]
     foreach entry $cluster {
@@ -823,13 +887,17 @@ proc feed_delay {branch} {
   return [expr {[pin_arrival [$split getName]/A] - $start}]
 }
 
-# A tap or leaf driver that is early by more than 0.15 ns gets clkbuf_2
+# A tap or leaf driver that is early by more than 0.15 ns gets clkbuf_1
 # stages in front of it, each driving the given length of wire to the next
-# or to the node, about 0.22 ns at ss plus 1.2 ns/mm of that wire. A
-# clkbuf_2 takes a third of a clkbuf_8's power for the same delay.
-set node_pad_master sky130_fd_sc_hd__clkbuf_2
-set node_pad_fixed  0.22
-set node_pad_per_um 0.0012
+# or to the node, about 0.27 ns at ss plus 2.2 ns/mm of that wire. A
+# clkbuf_1 takes 0.62 of a clkbuf_2's energy for the same delay. Its wire
+# is held between 25 and 50 um, under 0.3 ns of slew at ss, where its delay
+# from ss to ff tracks the clkbuf_2's; with less wire it runs fast at ff.
+set node_pad_master sky130_fd_sc_hd__clkbuf_1
+set node_pad_fixed  0.27
+set node_pad_per_um 0.0022
+set node_pad_least  25.0
+set node_pad_reach  50.0
 set tap_pad_index 0
 proc pad_tap {tap count spacing} {
   global node_pad_master tap_pad_index dbu
@@ -945,8 +1013,8 @@ for {set pass 1} {$pass <= 9} {incr pass} {
       continue
     }
     if {$pass == 4 && $early > 0.15} {
-      set count [expr {max(1, int(round($early / 0.3)))}]
-      pad_tap $tap $count [expr {max(0.0, min(100.0, ($early / $count - $node_pad_fixed) / $node_pad_per_um))}]
+      set count [expr {max(1, int(round($early / 0.35)))}]
+      pad_tap $tap $count [expr {max($node_pad_least, min($node_pad_reach, ($early / $count - $node_pad_fixed) / $node_pad_per_um))}]
       incr padded
       continue
     }
@@ -995,7 +1063,7 @@ for {set pass 1} {$pass <= 9} {incr pass} {
     # that a pad made late by as much loses it.
     set has_pad [string match clock_pad_* [[[cell_input $leaf] getNet] getName]]
     if {$pass <= 7 && $early > 0.15 && !$has_pad} {
-      pad_tap $leaf 1 [expr {max(0.0, min(100.0, ($early - $node_pad_fixed) / $node_pad_per_um))}]
+      pad_tap $leaf 1 [expr {max($node_pad_least, min($node_pad_reach, ($early - $node_pad_fixed) / $node_pad_per_um))}]
       incr padded
       continue
     }
