@@ -95,7 +95,6 @@ module appleby_maps
   maps_build_ctrl u_build_ctrl (
     .clk            (core_clk),
     .rst_n          (rst_n),
-    .scan_en        (scan_en),
     .trigger        (trigger),
     .trigger_time   (trigger_time),
     .map_lead       (map_lead),
@@ -182,7 +181,6 @@ module appleby_maps
   maps_pass_seq u_pass_seq (
     .clk           (core_clk),
     .rst_n         (rst_n),
-    .scan_en       (scan_en),
     .class_first   (class_first),
     .table_applied (table_applied),
     .pass_start    (pass_start),
@@ -219,7 +217,6 @@ module appleby_maps
   maps_token u_token (
     .clk          (core_clk),
     .rst_n        (rst_n),
-    .scan_en      (scan_en),
     .read_valid   (read_valid),
     .read_flow    (read_flow),
     .read_class   (read_class),

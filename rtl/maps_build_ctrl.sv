@@ -4,7 +4,6 @@
 module maps_build_ctrl (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
 
   // trigger
   input  logic        trigger,
@@ -130,7 +129,6 @@ module maps_build_ctrl (
   // -------------------------------------------------------------------------
   logic        trigger_taken;
   logic        overrun_pending_q;
-  logic        build_time_clk;
   logic [31:0] build_time_q;
 
   assign trigger_taken = trigger && (phase_q == IDLE);
@@ -138,29 +136,14 @@ module maps_build_ctrl (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       overrun_pending_q <= 1'b0;
+      overrun           <= 1'b0;
+      build_time_q      <= 32'd0;
     end else if (trigger_taken) begin
       overrun_pending_q <= 1'b0;
+      overrun           <= overrun_pending_q;
+      build_time_q      <= trigger_time;
     end else if (trigger) begin
       overrun_pending_q <= 1'b1;
-    end
-  end
-
-  // The gate stays open during reset, so that a reset net that starts low
-  // still clears the registers behind it.
-  maps_clock_gate u_build_time_gate (
-    .clk         (clk),
-    .enable      (trigger_taken || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (build_time_clk)
-  );
-
-  always_ff @(posedge build_time_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      overrun      <= 1'b0;
-      build_time_q <= 32'd0;
-    end else begin
-      overrun      <= overrun_pending_q;
-      build_time_q <= trigger_time;
     end
   end
 

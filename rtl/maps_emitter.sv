@@ -107,13 +107,6 @@ module maps_emitter (
   logic       last_pair;
   logic [7:0] channel_count;
   logic [7:0] channel_count_less_one;
-  logic       channel_end;
-  logic       control_load;
-  logic       control_clk;
-  logic       channel_load;
-  logic       channel_clk;
-  logic       pair_clk;
-  logic       limit_clk;
 
   assign committed              = {2'b00, in_flight_q} + {1'b0, output_count};
   assign issue                  = set_active_q && !set_issued_q && (committed < 5'(OUTPUT_DEPTH));
@@ -122,18 +115,8 @@ module maps_emitter (
   assign last_pair              = pair_q == last_pair_q;
   assign channel_count          = ie_count[channel_q];
   assign channel_count_less_one = channel_count - 8'd1;
-  assign channel_end            = issue_read && last_pair;
-  assign control_load           = emit_start || set_done || issue_header || channel_end;
-  assign channel_load           = emit_start || channel_end;
 
-  maps_clock_gate u_control_gate (
-    .clk         (clk),
-    .enable      (control_load),
-    .test_enable (scan_en),
-    .gated_clk   (control_clk)
-  );
-
-  always_ff @(posedge control_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       set_active_q  <= 1'b0;
       set_issued_q  <= 1'b0;
@@ -146,53 +129,29 @@ module maps_emitter (
       set_active_q  <= 1'b0;
     end else if (issue_header) begin
       header_next_q <= 1'b0;
-    end else begin
+    end else if (issue_read && last_pair) begin
       header_next_q <= 1'b1;
       set_issued_q  <= channel_q == 4'd15;
     end
   end
 
-  maps_clock_gate u_channel_gate (
-    .clk         (clk),
-    .enable      (channel_load),
-    .test_enable (scan_en),
-    .gated_clk   (channel_clk)
-  );
-
-  always_ff @(posedge channel_clk) begin
+  always_ff @(posedge clk) begin
     if (emit_start) begin
       channel_q <= '0;
-    end else begin
+    end else if (issue_read && last_pair) begin
       channel_q <= channel_q + 4'd1;
     end
   end
 
   // pair counter and the last pair of the channel
-  maps_clock_gate u_pair_gate (
-    .clk         (clk),
-    .enable      (issue),
-    .test_enable (scan_en),
-    .gated_clk   (pair_clk)
-  );
-
-  always_ff @(posedge pair_clk) begin
+  always_ff @(posedge clk) begin
     if (issue_header) begin
-      pair_q <= '0;
-    end else begin
-      pair_q <= pair_q + 7'd1;
+      pair_q      <= '0;
+      last_pair_q <= channel_count_less_one[7:1];
+      count_odd_q <= channel_count[0];
+    end else if (issue_read) begin
+      pair_q      <= pair_q + 7'd1;
     end
-  end
-
-  maps_clock_gate u_limit_gate (
-    .clk         (clk),
-    .enable      (issue_header),
-    .test_enable (scan_en),
-    .gated_clk   (limit_clk)
-  );
-
-  always_ff @(posedge limit_clk) begin
-    last_pair_q <= channel_count_less_one[7:1];
-    count_odd_q <= channel_count[0];
   end
 
   // store read request, the first slot stage
@@ -206,17 +165,7 @@ module maps_emitter (
     end
   end
 
-  // The writers read these only with their rd_valid bit set.
-  logic address_clk;
-
-  maps_clock_gate u_address_gate (
-    .clk         (clk),
-    .enable      (issue_read),
-    .test_enable (scan_en),
-    .gated_clk   (address_clk)
-  );
-
-  always_ff @(posedge address_clk) begin
+  always_ff @(posedge clk) begin
     rd_channel_sel <= channel_q[0];
     rd_pair        <= pair_q;
   end
@@ -226,12 +175,11 @@ module maps_emitter (
   // -------------------------------------------------------------------------
   // The slot tags run beside the store read so that each reaches the return
   // hop in the same cycle as its data.
-  logic  [SLOT_STAGES-1:0] slot_valid_q;
-  logic  [SLOT_STAGES-1:0] slot_load;
-  slot_t [SLOT_STAGES-1:0] slot_q;
-  slot_t                   slot_new;
-  logic                    slot_out_valid;
-  slot_t                   slot_out;
+  logic [SLOT_STAGES-1:0] slot_valid_q;
+  slot_t                  slot_q [SLOT_STAGES];
+  slot_t                  slot_new;
+  logic                   slot_out_valid;
+  slot_t                  slot_out;
 
   assign slot_new.header    = issue_header;
   assign slot_new.last      = last_pair;
@@ -247,56 +195,22 @@ module maps_emitter (
     end
   end
 
-  assign slot_load = {slot_valid_q[SLOT_STAGES-2:0], issue};
-
-  // A tag is read only while its valid bit is set, so each stage loads only
-  // behind a valid slot.
-  for (genvar stage = 0; stage < SLOT_STAGES; stage++) begin : gen_slot
-    logic  slot_clk;
-    slot_t slot_in;
-    slot_t tag_q;
-
-    if (stage == 0) begin : gen_first
-      assign slot_in = slot_new;
-    end else begin : gen_next
-      assign slot_in = slot_q[stage-1];
+  always_ff @(posedge clk) begin
+    slot_q[0] <= slot_new;
+    for (int stage = 1; stage < SLOT_STAGES; stage++) begin
+      slot_q[stage] <= slot_q[stage-1];
     end
-
-    maps_clock_gate u_slot_gate (
-      .clk         (clk),
-      .enable      (slot_load[stage]),
-      .test_enable (scan_en),
-      .gated_clk   (slot_clk)
-    );
-
-    always_ff @(posedge slot_clk) begin
-      tag_q <= slot_in;
-    end
-
-    assign slot_q[stage] = tag_q;
   end
 
   assign slot_out_valid = slot_valid_q[SLOT_STAGES-1];
   assign slot_out       = slot_q[SLOT_STAGES-1];
 
-  logic flight_load;
-  logic flight_clk;
-
-  assign flight_load = issue != slot_out_valid;
-
-  maps_clock_gate u_flight_gate (
-    .clk         (clk),
-    .enable      (flight_load),
-    .test_enable (scan_en),
-    .gated_clk   (flight_clk)
-  );
-
-  always_ff @(posedge flight_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_flight_q <= '0;
-    end else if (issue) begin
+    end else if (issue && !slot_out_valid) begin
       in_flight_q <= in_flight_q + 3'd1;
-    end else begin
+    end else if (slot_out_valid && !issue) begin
       in_flight_q <= in_flight_q - 3'd1;
     end
   end
@@ -350,46 +264,14 @@ module maps_emitter (
   end
 
   // row hops and return hop
-  // Both rows load together behind every slot, header slots included, so
-  // that the return hop never merges a row left over from an earlier read.
   logic [63:0] lower_row_q;
   logic [63:0] upper_row_q;
   logic [63:0] return_q;
-  logic        lower_row_clk;
-  logic        upper_row_clk;
-  logic        return_clk;
 
-  maps_clock_gate u_lower_row_gate (
-    .clk         (clk),
-    .enable      (slot_valid_q[3]),
-    .test_enable (scan_en),
-    .gated_clk   (lower_row_clk)
-  );
-
-  maps_clock_gate u_upper_row_gate (
-    .clk         (clk),
-    .enable      (slot_valid_q[3]),
-    .test_enable (scan_en),
-    .gated_clk   (upper_row_clk)
-  );
-
-  maps_clock_gate u_return_gate (
-    .clk         (clk),
-    .enable      (slot_valid_q[4]),
-    .test_enable (scan_en),
-    .gated_clk   (return_clk)
-  );
-
-  always_ff @(posedge lower_row_clk) begin
+  always_ff @(posedge clk) begin
     lower_row_q <= store_return[0] | store_return[1] | store_return[2] | store_return[3];
-  end
-
-  always_ff @(posedge upper_row_clk) begin
     upper_row_q <= store_return[4] | store_return[5] | store_return[6] | store_return[7];
-  end
-
-  always_ff @(posedge return_clk) begin
-    return_q <= lower_row_q | upper_row_q;
+    return_q    <= lower_row_q | upper_row_q;
   end
 
   // -------------------------------------------------------------------------
@@ -452,19 +334,10 @@ module maps_emitter (
     assign output_entries[entry] = beat_q;
   end
 
-  logic write_pointer_clk;
-
-  maps_clock_gate u_write_pointer_gate (
-    .clk         (clk),
-    .enable      (output_write),
-    .test_enable (scan_en),
-    .gated_clk   (write_pointer_clk)
-  );
-
-  always_ff @(posedge write_pointer_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       output_write_q <= '0;
-    end else begin
+    end else if (output_write) begin
       output_write_q <= output_write_q + 4'd1;
     end
   end
@@ -479,17 +352,9 @@ module maps_emitter (
   // register and the FIFO read pointer, both beside the MAP pins.
   logic output_load;
   logic output_pop;
-  logic output_clk;
 
   assign output_load = !map_valid || map_ready;
   assign output_pop  = output_load && !output_empty;
-
-  maps_clock_gate u_output_gate (
-    .clk         (clk),
-    .enable      (output_pop),
-    .test_enable (scan_en),
-    .gated_clk   (output_clk)
-  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -499,10 +364,10 @@ module maps_emitter (
     end
   end
 
-  always_ff @(posedge output_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       output_read_q <= '0;
-    end else begin
+    end else if (output_pop) begin
       output_read_q <= output_read_q + 4'd1;
     end
   end
@@ -513,18 +378,20 @@ module maps_emitter (
 
   // map_kind and map_last are reset so that they are known before the first
   // beat, map_data is not
-  always_ff @(posedge output_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       map_kind <= KIND_IE;
       map_last <= 1'b0;
-    end else begin
+    end else if (output_pop) begin
       map_kind <= output_head.kind;
       map_last <= output_head.last;
     end
   end
 
-  always_ff @(posedge output_clk) begin
-    map_data <= output_head.data;
+  always_ff @(posedge clk) begin
+    if (output_pop) begin
+      map_data <= output_head.data;
+    end
   end
 
   // -------------------------------------------------------------------------

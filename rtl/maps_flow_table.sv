@@ -39,24 +39,14 @@ module maps_flow_table
   logic       sweep_active_q;
   logic [8:0] sweep_address_q;
   logic       sweep_last;
-  logic       sweep_clk;
 
   assign sweep_last = sweep_address_q == 9'd511;
 
-  // The gates of registers with reset values stay open during reset, so
-  // that a reset net that starts low still clears them.
-  maps_clock_gate u_sweep_gate (
-    .clk         (clk),
-    .enable      (sweep_active_q || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (sweep_clk)
-  );
-
-  always_ff @(posedge sweep_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_active_q  <= 1'b1;
       sweep_address_q <= 9'd0;
-    end else begin
+    end else if (sweep_active_q) begin
       sweep_address_q <= sweep_address_q + 9'd1;
       sweep_active_q  <= !sweep_last;
     end
@@ -86,7 +76,6 @@ module maps_flow_table
   logic [8:0]  address_flow_q;
   logic [2:0]  address_class_q;
   logic [31:0] address_value_q;
-  logic        address_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -96,14 +85,7 @@ module maps_flow_table
     end
   end
 
-  maps_clock_gate u_address_gate (
-    .clk         (clk),
-    .enable      (read_request),
-    .test_enable (scan_en),
-    .gated_clk   (address_clk)
-  );
-
-  always_ff @(posedge address_clk) begin
+  always_ff @(posedge clk) begin
     address_pass_q  <= pass_read_valid;
     address_param_q <= op_param;
     address_flow_q  <= read_address;
@@ -114,7 +96,6 @@ module maps_flow_table
   // -------------------------------------------------------------------------
   // Write port
   // -------------------------------------------------------------------------
-  logic        capture_clk;
   logic        capture_valid_q;
   logic        capture_pass_q;
   logic        capture_param_q;
@@ -231,7 +212,7 @@ module maps_flow_table
   logic param_hit_near_q;
   logic param_hit_far_q;
 
-  always_ff @(posedge capture_clk) begin
+  always_ff @(posedge clk) begin
     state_hit_near_q <= state_write_enable && (state_write_address == address_flow_q);
     state_hit_far_q  <= state_near_valid_q && (state_near_address_q == address_flow_q);
     param_hit_near_q <= param_write_enable && (param_write_address == address_flow_q);
@@ -273,6 +254,7 @@ module maps_flow_table
   // -------------------------------------------------------------------------
   // Read capture
   // -------------------------------------------------------------------------
+  logic        capture_clk;
   logic [31:0] captured_state_q;
   logic [31:0] captured_param_q;
 
@@ -284,6 +266,14 @@ module maps_flow_table
     end
   end
 
+  always_ff @(posedge clk) begin
+    capture_pass_q  <= address_pass_q;
+    capture_param_q <= address_param_q;
+    capture_flow_q  <= address_flow_q;
+    capture_class_q <= address_class_q;
+    capture_value_q <= address_value_q;
+  end
+
   maps_clock_gate u_capture_gate (
     .clk         (clk),
     .enable      (address_valid_q),
@@ -292,11 +282,6 @@ module maps_flow_table
   );
 
   always_ff @(posedge capture_clk) begin
-    capture_pass_q   <= address_pass_q;
-    capture_param_q  <= address_param_q;
-    capture_flow_q   <= address_flow_q;
-    capture_class_q  <= address_class_q;
-    capture_value_q  <= address_value_q;
     captured_state_q <= state_read_data;
     captured_param_q <= param_read_data;
   end
@@ -359,8 +344,6 @@ module maps_flow_table
   logic [15:0] exit_hop2_remaining_q;
   logic [15:0] exit_hop2_level_q;
   logic [15:0] exit_hop2_pending_q;
-  logic        exit_hop1_clk;
-  logic        exit_hop2_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -372,29 +355,12 @@ module maps_flow_table
     end
   end
 
-  maps_clock_gate u_exit_hop1_gate (
-    .clk         (clk),
-    .enable      (exit_valid),
-    .test_enable (scan_en),
-    .gated_clk   (exit_hop1_clk)
-  );
-
-  maps_clock_gate u_exit_hop2_gate (
-    .clk         (clk),
-    .enable      (exit_hop1_valid_q),
-    .test_enable (scan_en),
-    .gated_clk   (exit_hop2_clk)
-  );
-
-  always_ff @(posedge exit_hop1_clk) begin
+  always_ff @(posedge clk) begin
     exit_hop1_flow_q      <= exit_record.flow;
     exit_hop1_request_q   <= exit_record.request;
     exit_hop1_remaining_q <= exit_record.remaining;
     exit_hop1_level_q     <= exit_record.level;
     exit_hop1_pending_q   <= exit_record.pending;
-  end
-
-  always_ff @(posedge exit_hop2_clk) begin
     exit_hop2_flow_q      <= exit_hop1_flow_q;
     exit_hop2_request_q   <= exit_hop1_request_q;
     exit_hop2_remaining_q <= exit_hop1_remaining_q;
@@ -408,7 +374,6 @@ module maps_flow_table
   logic [15:0] grant_q;
   logic [15:0] grant_level_q;
   logic [15:0] grant_pending_q;
-  logic        grant_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -418,14 +383,7 @@ module maps_flow_table
     end
   end
 
-  maps_clock_gate u_grant_gate (
-    .clk         (clk),
-    .enable      (exit_hop2_valid_q),
-    .test_enable (scan_en),
-    .gated_clk   (grant_clk)
-  );
-
-  always_ff @(posedge grant_clk) begin
+  always_ff @(posedge clk) begin
     grant_flow_q    <= exit_hop2_flow_q;
     grant_q         <= exit_hop2_request_q - exit_hop2_remaining_q;
     grant_level_q   <= exit_hop2_level_q;
@@ -433,8 +391,6 @@ module maps_flow_table
   end
 
   // debit
-  logic writeback_clk;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       writeback_valid_q <= 1'b0;
@@ -443,14 +399,7 @@ module maps_flow_table
     end
   end
 
-  maps_clock_gate u_writeback_gate (
-    .clk         (clk),
-    .enable      (grant_valid_q),
-    .test_enable (scan_en),
-    .gated_clk   (writeback_clk)
-  );
-
-  always_ff @(posedge writeback_clk) begin
+  always_ff @(posedge clk) begin
     writeback_flow_q         <= grant_flow_q;
     writeback_word_q[31:16]  <= grant_level_q - grant_q;
     writeback_word_q[15:0]   <= grant_pending_q - grant_q;
@@ -458,27 +407,15 @@ module maps_flow_table
 
   // last write-back of the pass
   logic [8:0] writeback_count_q;
-  logic       writeback_count_clk;
-
-  maps_clock_gate u_writeback_count_gate (
-    .clk         (clk),
-    .enable      (writeback_valid_q || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (writeback_count_clk)
-  );
-
-  always_ff @(posedge writeback_count_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      writeback_count_q <= 9'd0;
-    end else begin
-      writeback_count_q <= writeback_count_q + 9'd1;
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      writeback_done <= 1'b0;
+      writeback_count_q <= 9'd0;
+      writeback_done    <= 1'b0;
     end else begin
+      if (writeback_valid_q) begin
+        writeback_count_q <= writeback_count_q + 9'd1;
+      end
       writeback_done <= writeback_valid_q && (writeback_count_q == 9'd511);
     end
   end

@@ -40,29 +40,12 @@ module maps_map_writer (
   // write index per channel
   logic [1:0][7:0] write_index_q;
 
-  for (genvar channel = 0; channel < 2; channel++) begin : gen_index
-    logic       index_load;
-    logic       index_clk;
-    logic [7:0] index_q;
-
-    assign index_load = reserve_start || (write && (write_channel == 1'(channel)));
-
-    maps_clock_gate u_index_gate (
-      .clk         (clk),
-      .enable      (index_load),
-      .test_enable (scan_en),
-      .gated_clk   (index_clk)
-    );
-
-    always_ff @(posedge index_clk) begin
-      if (reserve_start) begin
-        index_q <= '0;
-      end else begin
-        index_q <= index_q + 8'd1;
-      end
+  always_ff @(posedge clk) begin
+    if (reserve_start) begin
+      write_index_q <= '0;
+    end else if (write) begin
+      write_index_q[write_channel] <= write_index + 8'd1;
     end
-
-    assign write_index_q[channel] = index_q;
   end
 
   assign write_index = write_index_q[write_channel];

@@ -4,7 +4,6 @@
 module maps_pass_seq (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
 
   // class table
   input  logic [79:0] class_first,
@@ -29,24 +28,15 @@ module maps_pass_seq (
     first[8] = 10'd512;
   end
 
-  // These follow the table one cycle after each change. The table changes
-  // only at reset and at the edge that sets table_applied, so they load in
-  // those cycles alone. The table is constant from the end of the drain, and
-  // the reservation phase outlasts the cycle that they need to settle.
+  // These follow the live table every cycle. The table is constant from the
+  // end of the drain, and the reservation phase outlasts the cycle that they
+  // need to settle.
   // Packed, so that synthesis keeps the register names of the RTL. As an
   // unpacked array it became a memory, whose words were merged and renamed.
   logic [7:0]      nonempty_q;
   logic [7:0][8:0] size_minus1_q;
-  logic            bounds_clk;
 
-  maps_clock_gate u_bounds_gate (
-    .clk         (clk),
-    .enable      (table_applied || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (bounds_clk)
-  );
-
-  always_ff @(posedge bounds_clk) begin
+  always_ff @(posedge clk) begin
     for (int c = 0; c < 8; c++) begin
       nonempty_q[c]    <= first[c] != first[c+1];
       size_minus1_q[c] <= 9'(first[c+1] - first[c] - 10'd1);
@@ -60,18 +50,8 @@ module maps_pass_seq (
   // write resets it to the class's first flow.
   logic       pass_end;
   logic [8:0] start_q [0:7];
-  logic       start_clk;
 
-  // The gates of registers with reset values stay open during reset, as a
-  // simulation whose reset net starts low has no reset edge.
-  maps_clock_gate u_start_gate (
-    .clk         (clk),
-    .enable      (table_applied || pass_end || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (start_clk)
-  );
-
-  always_ff @(posedge start_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < 8; c++) begin
         start_q[c] <= 9'(64 * c);
@@ -80,7 +60,7 @@ module maps_pass_seq (
       for (int c = 0; c < 8; c++) begin
         start_q[c] <= first[c][8:0];
       end
-    end else begin
+    end else if (pass_end) begin
       for (int c = 0; c < 8; c++) begin
         if (nonempty_q[c]) begin
           start_q[c] <= ({1'b0, start_q[c]} + 10'd1 == first[c+1]) ? first[c][8:0] : start_q[c] + 9'd1;
@@ -107,8 +87,6 @@ module maps_pass_seq (
   logic [9:0] current_first;
   logic [9:0] current_end;
   logic [9:0] flow_plus1;
-  logic       class_clk;
-  logic       flow_clk;
 
   assign class_end    = valid_q && (left_q == 9'd0);
   assign class_switch = pass_start || class_end;
@@ -147,35 +125,21 @@ module maps_pass_seq (
   assign flow_plus1 = {1'b0, flow_q} + 10'd1;
   assign pass_end   = class_end && !next_exists;
 
-  maps_clock_gate u_class_gate (
-    .clk         (clk),
-    .enable      (class_switch || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (class_clk)
-  );
-
-  always_ff @(posedge class_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_q <= 1'b0;
       class_q <= 8'd0;
-    end else begin
+    end else if (class_switch) begin
       valid_q <= next_exists;
       class_q <= next_class;
     end
   end
 
-  maps_clock_gate u_flow_gate (
-    .clk         (clk),
-    .enable      (class_switch || valid_q),
-    .test_enable (scan_en),
-    .gated_clk   (flow_clk)
-  );
-
-  always_ff @(posedge flow_clk) begin
+  always_ff @(posedge clk) begin
     if (class_switch) begin
       flow_q <= next_start;
       left_q <= next_size_minus1;
-    end else begin
+    end else if (valid_q) begin
       flow_q <= (flow_plus1 == current_end) ? current_first[8:0] : flow_plus1[8:0];
       left_q <= left_q - 9'd1;
     end

@@ -129,20 +129,8 @@ module maps_slice
   logic region1_step_q;
   logic record_select_q;
   logic region_step;
-  logic step_load;
-  logic step_clk;
 
-  assign region_step = region0_step_q || region1_step_q;
-  assign step_load   = reserve_start || region_step;
-
-  maps_clock_gate u_step_gate (
-    .clk         (clk),
-    .enable      (step_load),
-    .test_enable (scan_en),
-    .gated_clk   (step_clk)
-  );
-
-  always_ff @(posedge step_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       region0_step_q  <= 1'b0;
       region1_step_q  <= 1'b0;
@@ -153,6 +141,8 @@ module maps_slice
       record_select_q <= !(reserve_start || region0_step_q);
     end
   end
+
+  assign region_step = region0_step_q || region1_step_q;
 
   // -------------------------------------------------------------------------
   // Grant datapath
@@ -172,10 +162,6 @@ module maps_slice
   logic        demand_fits;
   logic [13:0] free_minus_demand;
   logic [13:0] next_plus_demand;
-  logic        free_load;
-  logic        free_clk;
-  logic        total_load;
-  logic        total_clk;
 
   assign region_length = region0_step_q ? region0_length_q : region1_length_q;
   assign demand        = record_select_q ? rec_in.remaining : {2'b00, region_length};
@@ -187,42 +173,24 @@ module maps_slice
   assign free_minus_demand = free_q - demand[13:0];
   assign next_plus_demand  = next_q + demand[13:0];
 
-  assign free_load = reserve_start || grant;
-
-  maps_clock_gate u_free_gate (
-    .clk         (clk),
-    .enable      (free_load),
-    .test_enable (scan_en),
-    .gated_clk   (free_clk)
-  );
-
-  always_ff @(posedge free_clk) begin
+  always_ff @(posedge clk) begin
     if (reserve_start) begin
       free_q <= minislot_count_q;
       next_q <= '0;
-    end else if (demand_fits) begin
+    end else if (grant && demand_fits) begin
       free_q <= free_minus_demand;
       next_q <= next_plus_demand;
-    end else begin
+    end else if (grant) begin
       free_q <= '0;
       next_q <= minislot_count_q;
     end
   end
 
   // IE count, the null IE included
-  assign total_load = reserve_start || grant || null_start;
-
-  maps_clock_gate u_total_gate (
-    .clk         (clk),
-    .enable      (total_load),
-    .test_enable (scan_en),
-    .gated_clk   (total_clk)
-  );
-
-  always_ff @(posedge total_clk) begin
+  always_ff @(posedge clk) begin
     if (reserve_start) begin
       ie_total_q <= '0;
-    end else begin
+    end else if (grant || null_start) begin
       ie_total_q <= ie_total_q + 8'd1;
     end
   end
@@ -328,19 +296,7 @@ module maps_slice
   end
 
   // pointers and occupancy
-  logic pointer_load;
-  logic pointer_clk;
-
-  assign pointer_load = push || pop;
-
-  maps_clock_gate u_pointer_gate (
-    .clk         (clk),
-    .enable      (pointer_load),
-    .test_enable (scan_en),
-    .gated_clk   (pointer_clk)
-  );
-
-  always_ff @(posedge pointer_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer_q <= '0;
     end else if (push && (write_pointer_q == POINTER_BITS'(IE_STAGE_DEPTH - 1))) begin
@@ -350,7 +306,7 @@ module maps_slice
     end
   end
 
-  always_ff @(posedge pointer_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer_q <= '0;
     end else if (pop && (read_pointer_q == POINTER_BITS'(IE_STAGE_DEPTH - 1))) begin
@@ -360,7 +316,7 @@ module maps_slice
     end
   end
 
-  always_ff @(posedge pointer_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_count_q <= '0;
     end else if (push && !pop) begin

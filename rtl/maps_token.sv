@@ -6,7 +6,6 @@ module maps_token
 (
   input  logic          clk,
   input  logic          rst_n,
-  input  logic          scan_en,
 
   // flow read from the flow table
   input  logic          read_valid,
@@ -35,7 +34,6 @@ module maps_token
   logic [11:0] fetch_rate_q;
   logic [15:0] fetch_mask_q;
   logic [15:0] fetch_depth_q;
-  logic        fetch_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -45,16 +43,7 @@ module maps_token
     end
   end
 
-  // Every data stage below loads only with its valid. Slice 0 reads the
-  // record only with record_valid, so a held record is never used.
-  maps_clock_gate u_fetch_gate (
-    .clk         (clk),
-    .enable      (read_valid),
-    .test_enable (scan_en),
-    .gated_clk   (fetch_clk)
-  );
-
-  always_ff @(posedge fetch_clk) begin
+  always_ff @(posedge clk) begin
     fetch_flow_q    <= read_flow;
     fetch_level_q   <= read_state[31:16];
     fetch_pending_q <= read_state[15:0];
@@ -75,7 +64,6 @@ module maps_token
   logic [15:0] refill_pending_q;
   logic        refill_enable_q;
   logic [15:0] refill_mask_q;
-  logic        refill_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -85,14 +73,7 @@ module maps_token
     end
   end
 
-  maps_clock_gate u_refill_gate (
-    .clk         (clk),
-    .enable      (fetch_valid_q),
-    .test_enable (scan_en),
-    .gated_clk   (refill_clk)
-  );
-
-  always_ff @(posedge refill_clk) begin
+  always_ff @(posedge clk) begin
     refill_flow_q    <= fetch_flow_q;
     refill_sid_q     <= sid_base + {5'd0, fetch_flow_q};
     refill_sum_q     <= {1'b0, fetch_level_q} + {5'd0, fetch_rate_q};
@@ -135,7 +116,6 @@ module maps_token
   logic [15:0] entry_mask_q;
   logic [15:0] entry_level_q;
   logic [15:0] entry_pending_q;
-  logic        entry_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -145,14 +125,7 @@ module maps_token
     end
   end
 
-  maps_clock_gate u_entry_gate (
-    .clk         (clk),
-    .enable      (refill_valid_q),
-    .test_enable (scan_en),
-    .gated_clk   (entry_clk)
-  );
-
-  always_ff @(posedge entry_clk) begin
+  always_ff @(posedge clk) begin
     entry_flow_q    <= refill_flow_q;
     entry_sid_q     <= refill_sid_q;
     entry_request_q <= refill_enable_q ? request : 16'd0;
@@ -180,8 +153,6 @@ module maps_token
   logic [15:0] entry_hop2_mask_q;
   logic [15:0] entry_hop2_level_q;
   logic [15:0] entry_hop2_pending_q;
-  logic        entry_hop1_clk;
-  logic        entry_hop2_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -193,30 +164,13 @@ module maps_token
     end
   end
 
-  maps_clock_gate u_entry_hop1_gate (
-    .clk         (clk),
-    .enable      (entry_valid_q),
-    .test_enable (scan_en),
-    .gated_clk   (entry_hop1_clk)
-  );
-
-  maps_clock_gate u_entry_hop2_gate (
-    .clk         (clk),
-    .enable      (entry_hop1_valid_q),
-    .test_enable (scan_en),
-    .gated_clk   (entry_hop2_clk)
-  );
-
-  always_ff @(posedge entry_hop1_clk) begin
+  always_ff @(posedge clk) begin
     entry_hop1_flow_q    <= entry_flow_q;
     entry_hop1_sid_q     <= entry_sid_q;
     entry_hop1_request_q <= entry_request_q;
     entry_hop1_mask_q    <= entry_mask_q;
     entry_hop1_level_q   <= entry_level_q;
     entry_hop1_pending_q <= entry_pending_q;
-  end
-
-  always_ff @(posedge entry_hop2_clk) begin
     entry_hop2_flow_q    <= entry_hop1_flow_q;
     entry_hop2_sid_q     <= entry_hop1_sid_q;
     entry_hop2_request_q <= entry_hop1_request_q;
