@@ -560,24 +560,29 @@ flops' power must not rise.
 
 .. table:: Table 12. core_clk network power at tt on the workload
 
-   ==================================  =======  ==========  ==========  ===========
-   Level                               Cells    r16 (mW)    r17 (mW)    Budget (mW)
-   ==================================  =======  ==========  ==========  ===========
-   root and trunk                      5        0.15        0.14        0.15
-   feeds and splits                    14       0.52        0.58        0.70
-   spine stages                        118      3.22        2.95        3.00
-   taps                                317      4.40        4.61        4.40
-   tree builder's delay stages         225      2.30        0.54        0.40
-   balance stages on the routed block  1,207    4.94        2.08        0.40
-   leaf drivers                        322      4.90        4.97        4.90
-   SRAM clock buffers                  20       0.12        0.12        0.12
-   clock gates and their copies        1,288    4.20        4.23        4.20
-   test clock mux                      1        0.00        0.00        0.00
-   total                               3,517    24.76       20.21       18.27
-   ==================================  =======  ==========  ==========  ===========
+   ==================================  =======  ==========  ==========  ==========  ===========
+   Level                               Cells    r16 (mW)    r17 (mW)    r18 (mW)    Budget (mW)
+   ==================================  =======  ==========  ==========  ==========  ===========
+   root and trunk                      5        0.15        0.14        0.13        0.15
+   feeds and splits                    14       0.52        0.58        0.55        0.70
+   spine stages                        118      3.22        2.95        2.36        3.00
+   taps                                317      4.40        4.61        3.80        4.40
+   tree builder's delay stages         225      2.30        0.54        0.39        0.40
+   balance stages on the routed block  1,207    4.94        2.08        1.88        0.40
+   leaf drivers                        322      4.90        4.97        4.82        4.90
+   SRAM clock buffers                  20       0.12        0.12        0.11        0.12
+   clock gates and their copies        1,288    4.20        4.23        3.51        4.20
+   test clock mux                      1        0.00        0.00        0.00        0.00
+   total                               3,517    24.76       20.21       17.55       18.27
+   ==================================  =======  ==========  ==========  ==========  ===========
 
 The cell counts are release 1.1's. Run r17 (runs/r17-clock-power.rst) has
-108 builder stages, 619 balance stages and 20 feeds and splits.
+108 builder stages, 619 balance stages and 20 feeds and splits. Run r18
+(runs/r18-r19-clock-power.rst), with the grouping of section 6.2 and
+clkbuf_1 delay stages, has 96 spine stages, 225 taps, 273 leaf drivers,
+1,032 gates and copies, 113 builder stages, 662 balance stages and 19
+feeds and splits. It is within the budget's total, with the balance still
+1.48 mW over its line and every other level under its own.
 
 The switched capacitance of the network is 72 pF, 31 pF of it pins and
 41 pF wire. The spine stages drive 11 pF, 7.7 pF of it wire, because each

@@ -9,7 +9,7 @@ Runs
 Each run that decided something has a record beside this table. Slack is at
 ss_100C_1v60 in the func mode, hold is the worse of ss_100C_1v60 and
 ff_n40C_1v95, and area is standard-cell area without taps and fill.
-runs/signoff.csv holds the main figures of trial r17e, written by
+runs/signoff.csv holds the main figures of run r18, written by
 `signoff run --record` on its final database, against which each later
 sign-off is compared.
 
@@ -46,3 +46,7 @@ sign-off is compared.
    "r17d", "upper tree wire estimated at 0.80, routed and extracted", "not timed", "not timed", "not timed", "0", "0 (router)", "not recorded", "r17-clock-power.rst"
    "r17", "clock power, first attempt: make signoff from a clean checkout (fails on one SRAM output's capacitance and the record)", "+0.771", "0", "+0.099", "0", "0", "496,425", "r17-clock-power.rst"
    "r17e", "fifth ECO round on r17 with the SRAM output capacitance step, full sign-off", "+0.767", "0", "+0.101", "0", "0", "496,476", "r17-clock-power.rst"
+   "r18a", "clock tree trial (grouping by fewest drivers, clkbuf_1 stages), global route, detailed route stopped", "not timed", "not timed", "not timed", "0", "not finished", "not recorded", "r18-r19-clock-power.rst"
+   "r18b", "clock tree trial of the committed builder, to the tree", "not timed", "not timed", "not timed", "not run", "not routed", "not recorded", "r18-r19-clock-power.rst"
+   "r18", "clock power, second attempt: make signoff from a clean checkout (fails on the record alone), then signoff run --record (passes)", "+0.922", "0", "+0.102", "0", "0", "487,784", "r18-r19-clock-power.rst"
+   "r19", "clock power, third attempt with RTL clock gates: make signoff from a clean checkout (die 2.3 um narrower; fails on ir, rebuilt and the record)", "+1.605", "0", "+0.097", "0", "0", "488,310", "r18-r19-clock-power.rst"

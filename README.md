@@ -75,17 +75,23 @@ of the block's 131.94 mW at tt on the workload in release 1.1 (`make
 clock-power`, plan section 7.1), and the target is 18.6 mW with every other
 target kept. Run r17, the first attempt (a feed for each spine half,
 clkbuf_2 delay stages, the upper tree routed at twice the spacing, stage
-chains of least energy in the balance), took it to 20.21 mW, with the
-block at 127.39 mW, 0.244 ns of spread at ss and hold at ff of +0.099 ns.
-It is not signed off: its sign-off failed on one SRAM read data net at
-28.34 fF against the view's 27.56 fF, which the timer does not flag and
-which the ECO stage now measures and buffers, and on the record, whose
-power figure the change moved by 3.4%. Trial r17e ran that ECO step as a
-fifth round on r17's final block: every sign-off check passed on it (in
-two runs, see its record), and runs/signoff.csv now holds its figures.
-The design at the head of this repository is that of r17 with that ECO
-step; release 1.1 remains the signed-off release. Run record:
-runs/r17-clock-power.rst.
+chains of least energy in the balance), took it to 20.21 mW. Run r18, the
+second (leaf drivers, gate copies and taps grouped by the cut that needs
+the fewest drivers, clkbuf_1 delay stages), took it to 17.55 mW, with the
+block at 124.69 mW, setup +0.922 ns at ss, hold +0.102 ns at ff, spread
+0.241, 0.150 and 0.119 ns at ss, tt and ff and 130 ps of clock pin slew
+at tt. Its sign-off failed on the record alone, whose power figure the
+change moved by 2.1%; `signoff run --record` on its final block passed
+every check and wrote runs/signoff.csv. Run r19, the third attempt, added
+RTL clock gates to the mostly idle registers and reached 16.87 mW for the
+network and 117.59 mW for the block, but the smaller netlist narrowed the
+die by 2.3 um, so its sign-off failed on the supply feed points; those
+gates are out of the head again until the outline is held in the die
+sizing. The design at the head of this repository is that of r18, the
+candidate for release 1.2, which is not made yet: a clean `make signoff`
+with `signoff run --release` is still to run. Release 1.1 remains the
+signed-off release. Run records: runs/r17-clock-power.rst and
+runs/r18-r19-clock-power.rst.
 
 `make signoff` rebuilds every stage to GDS, balances the clock tree on the
 routed block, runs four rounds of the ECO stage on the result, each on an
