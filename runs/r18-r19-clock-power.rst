@@ -99,6 +99,11 @@ The sign-off ended SIGNOFF FAIL, 30 checks passed, on the record alone::
 Every own check passed. ``signoff run --record`` on the same final
 database then gave SIGNOFF PASS with 30 checks passed (the record not
 compared) and wrote its figures to runs/signoff.csv (runs/r18/record.txt).
+``signoff run --release`` on the same database and record then gave
+SIGNOFF PASS with 31 checks passed, the record included
+(runs/r18/release_check.txt). That is not the release, which needs a
+``make signoff`` that passes and ``signoff run --release`` in one clean
+checkout.
 
 Table 2 gives r18 beside release 1.1 and the first attempt. Clock power
 is ``make clock-power`` at tt on the workload, the rest the sign-off's
@@ -213,7 +218,8 @@ release 1.1's in the die sizing; that run is open.
 
 - Release 1.2 is not made yet. ``make signoff`` and ``signoff run
   --release`` in one clean checkout of the head, whose design is r18's,
-  were not run. runs/signoff.csv holds r18's figures.
+  were not run. runs/signoff.csv holds r18's figures, and the release
+  bars passed on r18's own database with them.
 - The balance of the routed block still adds 662 stages (1.88 mW), over
   its 0.40 mW line in plan Table 12. The spine halves still come out of
   routing up to 0.4 ns from the estimate.
