@@ -198,9 +198,9 @@ views-selftest:
 # ===========================================================================
 # Reports on the final database
 # ===========================================================================
-# Neither report is part of make views, which empties the views folder, so
-# both run after it.
-.PHONY: views-pins views-slack
+# None of these reports is part of make views, which empties the views
+# folder, so each runs after it.
+.PHONY: views-pins views-slack views-reference
 
 # Pins by group of the integration notes' pin table, centres in um
 VIEWS_PINS = $(VIEWS_DIR)/appleby_maps_pins.txt
@@ -224,3 +224,30 @@ views-slack:
 	@test -s $(VIEWS_DIR)/SOURCE || { echo "views-slack: no views in $(VIEWS_DIR), run make views first"; exit 1; }
 	$(VIEWS_PIN) $(PYTHON) flow/views_slack.py $(VIEWS_SIGNOFF)/report.json $(VIEWS_DIR)/SOURCE $(VIEWS_SLACK) \
 	  $(foreach mode,func shift,$(VIEWS_WORK)/reread_$(mode).log)
+
+# Early and late clock arrival at each clock's port budget reference
+# register, each mode and corner in a session of its own, on the hand-off
+# alone with the view SDC (integration notes, clock insertion table). It
+# fails on an SDC without -reference_pin, on a clock whose ports count from
+# more than one register, on a pin missing from the netlist and on a pin
+# without an arrival.
+VIEWS_REFERENCE = $(VIEWS_DIR)/appleby_maps_reference.txt
+VIEWS_REF_RUNS := $(foreach model,$(VIEWS_MODELS),$(model):$(call views_rc,$(call views_field,$(model),2)))
+
+views-reference:
+	@test -s $(VIEWS_DIR)/SOURCE || { echo "views-reference: no views in $(VIEWS_DIR), run make views first"; exit 1; }
+	{ echo "Clock arrival at the port budgets' reference register, ns, view SDC on the hand-off alone"; \
+	  echo "views: $$(cat $(VIEWS_DIR)/SOURCE)"; \
+	  echo "mode  corner       clock    reference pin                                          early    late    mean"; \
+	} > $(VIEWS_REFERENCE).tmp
+	for run in $(VIEWS_REF_RUNS); do \
+	  IFS=: read -r mode corner rc <<< "$$run"; \
+	  log=$(VIEWS_WORK)/reference_$${mode}_$$corner.log; \
+	  $(VIEWS_ENV) VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_RC=$$rc $(VIEWS_STA) flow/views_reference.tcl > $$log 2>&1; \
+	  if grep -q '^views_reference: FAIL' $$log; then grep -h '^views_reference: FAIL' $$log; exit 1; fi; \
+	  grep -q '^views_reference: ' $$log || \
+	    { tail -n 20 $$log; echo "views-reference: no figure for $$mode $$corner"; exit 1; }; \
+	  sed -n 's/^views_reference: //p' $$log >> $(VIEWS_REFERENCE).tmp; \
+	done
+	mv $(VIEWS_REFERENCE).tmp $(VIEWS_REFERENCE)
+	cat $(VIEWS_REFERENCE)

@@ -180,8 +180,10 @@ nothing), `make clock-power` (the clock network's power by level and the
 clock gating coverage, on the final block with the sign-off's tt
 extraction and workload activity) and `make antenna-diodes` (antenna
 diodes by net class and by the stage that added them), both written by
-`make signoff` after the sign-off, `make views-pins` and `make views-slack` (pin positions and view
-SDC slack of the final block),
+`make signoff` after the sign-off, `make views-pins`, `make views-slack` and
+`make views-reference` (pin positions, view SDC slack and the clock arrival
+at the port budgets' reference registers of the final block, after `make
+views`),
 `make stage-report STAGE=...`, `make picture`, and `make signoff` for the
 whole sign-off (outside CI). FLOW_VARIANT names another results folder for a
 trial run.
