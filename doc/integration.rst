@@ -17,23 +17,24 @@ other. Its behaviour at the ports is given in the Appleby-MAPS Interface
 Specification, and its clocks, budgets and floorplan in the Appleby-MAPS
 Block Specification.
 
-The views below come from the routed database of run r16, the release run,
-built by ``make signoff`` in one piece in a clean checkout. Its sign-off
-ends SIGNOFF PASS, and so does the sign-off's release run on the same
-checkout. Setup and hold are met in both modes at every corner, with a
-worst setup slack of +0.917 ns at ss_100C_1v60 and a worst hold slack of
-+0.478 ns at ss_100C_1v60, +0.187 ns at tt_025C_1v80 and +0.100 ns at
-ff_n40C_1v95. Slew, capacitance, fanout, the port buffers and the skew at
-the port registers (worst 0.110 ns in func and 0.633 ns in shift) are met
-as well. The project's own checks pass on the same database, among them
-the clock check, which finds a core_clk arrival spread of 0.262 ns at
-ss_100C_1v60 and 0.134 ns at ff_n40C_1v95 against the specification's
+The views below come from the routed database of run r20, the release run
+of release 1.2, built by ``make signoff`` in one piece in a clean checkout.
+Its sign-off ends SIGNOFF PASS, and so does the sign-off's release run on
+the same checkout. Setup and hold are met in both modes at every corner,
+with a worst setup slack of +0.922 ns at ss_100C_1v60 and a worst hold
+slack of +0.491 ns at ss_100C_1v60, +0.211 ns at tt_025C_1v80 and +0.102 ns
+at ff_n40C_1v95. Slew, capacitance, fanout, the port buffers and the skew
+at the port registers (worst 0.098 ns in func and 0.361 ns in shift) are
+met as well. The project's own checks pass on the same database, among
+them the clock check, which finds a core_clk arrival spread of 0.241 ns at
+ss_100C_1v60 and 0.119 ns at ff_n40C_1v95 against the specification's
 target of 0.3 ns.
 
-Every figure in these notes names its run. The figures of run r16 come from
+Every figure in these notes names its run. The figures of run r20 come from
 build/views/appleby_maps_timing.txt and the logs that ``make views`` writes,
-from ``make views-pins`` and ``make views-slack``, from the sign-off report
-of the same database and from the project's own checks.
+from ``make views-pins``, ``make views-slack`` and ``make views-reference``,
+from the sign-off report of the same database and from the project's own
+checks.
 
 2 Hand-off views
 ================
@@ -41,7 +42,7 @@ of the same database and from the project's own checks.
 ``make views`` writes the views of the final routed database, 6_final.odb in
 the results folder of the last ECO round (FINAL_VARIANT, eco by default),
 into build/views/. It fails if any of them cannot be built or fails its
-check. It runs on two pinned cores and took 4.2 minutes for run r16. Table
+check. It runs on two pinned cores and took 4.6 minutes for run r20. Table
 1 lists the views and the check that each passes before the target ends.
 
 .. table:: Table 1. Hand-off views
@@ -77,11 +78,11 @@ check. It runs on two pinned cores and took 4.2 minutes for run r16. Table
    =================================  ==========================================  ==========================================
 
 The netlists leave out the fill and tap cells, which have neither a signal
-pin nor a device, and keep the 4,881 antenna diodes (run r16). The
+pin nor a device, and keep the 4,891 antenna diodes (run r20). The
 parasitics are extracted by the same tool, rules and settings as the
 sign-off's: OpenRCX with the PDK's rules.openrcx.sky130A.{max,nom,min}.calibre
 and the PDK's contact resistances for mcon and via to via4, in place of the
-flow's estimates that the database carries. In runs r13 to r16 they equal the
+flow's estimates that the database carries. In runs r13 to r16 and r20 they equal the
 sign-off's own extraction line for line but for the date and the hierarchy
 divider, which is kept at ``/``. Each corner takes the RC corner that the sign-off pairs
 with it: ss_100C_1v60 with max, tt_025C_1v80 with nom and ff_n40C_1v95 with
@@ -91,29 +92,31 @@ The constraints are the project's SDC for each mode, evaluated on the routed
 database with all three corners loaded and written out, so that the sign-off procedures
 they source and its reference register become plain constraints. The port
 budgets count from the register clock pin nearest the mean core_clk arrival
-at every corner. In run r16 this is gen_slice[3].u_slice/rec_out[55] in
-func and gen_slice[5].u_slice/rec_out[15] in shift. The sign-off picks that
-register per corner, so its setup slack can differ from that with the view
-SDC by a few picoseconds. In run r16 ``make views-slack`` finds a difference
-of up to 2.6 ps: in func at tt_025C_1v80 (+3.7425 ns against +3.7399 ns),
-and in shift at ss_100C_1v60 (+5.8751 ns against +5.8777 ns) and 2.5 ps at
-tt_025C_1v80. The setup slacks at ss_100C_1v60 agree in func, and the hold
-slacks agree.
+at every corner. In run r20 this is gen_slice[11].u_slice/gen_stage[0].word_q[0]
+in func and u_ingress/input_data_q[39] in shift; the timestamp inputs count
+from u_ts_sync/ts_time_q[17] on ts_clk. The sign-off picks that register
+per corner, so its setup slack can differ from that with the view SDC by a
+few picoseconds. In run r20 ``make views-slack`` finds a difference of up
+to 1.6 ps: in func at tt_025C_1v80 (+3.7948 ns against +3.7964 ns), in
+shift at ss_100C_1v60 (+6.1837 ns against +6.1821 ns) and 0.7 ps in shift
+at tt_025C_1v80. The setup slacks at ss_100C_1v60 in func and at
+ff_n40C_1v95 in both modes agree, and the hold slacks agree.
 
 3 Pins
 ======
 
-The die outline is 3,339.6 um by 2,086.24 um (run r16). Table 2 gives each
+The die outline is 3,339.6 um by 2,086.24 um (run r20). Table 2 gives each
 group of pins with its edge, layer and order. Every signal pin is 2 um deep
 from the edge. The pin order of both streams is the node top's, fixed at RTL freeze
 (Appleby-MAPS Interface Specification, section 2.1). The positions in
-Table 2 are pin centres, measured on the final database of run r16 by
+Table 2 are pin centres, measured on the final database of run r20 by
 ``make views-pins``, and the pitch is the distance between neighbouring
-centres. The abstract of run r16 passes the check of Table 1 on the edges,
+centres. They are those of release 1.1 (run r16) to the hundredth of a
+micrometre. The abstract of run r20 passes the check of Table 1 on the edges,
 layers and order of its 190 signal pins, and its IR analysis feeds 150 VDD
 and 152 VSS points, two at each strap of Table 2.
 
-.. table:: Table 2. Pins (centres, run r16)
+.. table:: Table 2. Pins (centres, run r20)
 
    ===================  =====  =====  =======================================================  =====================
    Group                Edge   Layer  Order                                                    Position (um)
@@ -175,31 +178,35 @@ or loads the pins harder must time the block again with its own figures.
 Table 4 gives the clock insertion from each clock pin to the block's
 registers, as the timing models carry it (min_clock_tree_path and
 max_clock_tree_path) and as the block's sign-off timing sees it with 5%
-derates and the clkbuf_8 driver. The mean is the arrival at the registers
-next to the ports, from which the port budgets count.
+derates and the clkbuf_8 driver. The mean at the port registers is the
+sign-off's mean arrival over the registers next to the ports (its clocks
+check, func). The reference register is the one from which the view SDC
+counts the port budgets, with its early and late arrival on the hand-off
+alone (``make views-reference``).
 
-.. table:: Table 4. Clock insertion in ns, rising edge (run r16)
+.. table:: Table 4. Clock insertion in ns, rising edge (run r20)
 
-   ============  ========  ===============  ==============  ======================
-   Corner        Clock     Model, min/max   Block, min/max  Mean at port registers
-   ============  ========  ===============  ==============  ======================
-   ss_100C_1v60  core_clk  4.218 / 4.467    4.045 / 4.733   4.376
-   tt_025C_1v80  core_clk  2.332 / 2.490    2.235 / 2.636   2.423
-   ff_n40C_1v95  core_clk  1.510 / 1.638    1.447 / 1.734   1.584
-   ss_100C_1v60  ts_clk    1.449 / 1.460    1.415 / 1.575   1.495
-   tt_025C_1v80  ts_clk    0.789 / 0.795    0.770 / 0.857   0.814
-   ff_n40C_1v95  ts_clk    0.506 / 0.509    0.493 / 0.549   0.521
-   ============  ========  ===============  ==============  ======================
+   ============  ========  ===============  ==============  ===============  ====================
+   Corner        Clock     Model, min/max   Block, min/max  Mean at port     Reference register,
+                                                            registers        early/late
+   ============  ========  ===============  ==============  ===============  ====================
+   ss_100C_1v60  core_clk  3.675 / 3.904    3.529 / 4.141   3.817            3.627 / 4.009
+   tt_025C_1v80  core_clk  2.012 / 2.155    1.932 / 2.285   2.104            2.001 / 2.211
+   ff_n40C_1v95  core_clk  1.315 / 1.428    1.262 / 1.514   1.386            1.315 / 1.454
+   ss_100C_1v60  ts_clk    1.403 / 1.423    1.372 / 1.538   1.455            1.386 / 1.535
+   tt_025C_1v80  ts_clk    0.764 / 0.777    0.746 / 0.838   0.792            0.755 / 0.836
+   ff_n40C_1v95  ts_clk    0.494 / 0.502    0.482 / 0.542   0.512            0.488 / 0.540
+   ============  ========  ===============  ==============  ===============  ====================
 
 The project's clock check times core_clk to every register and SRAM clock pin
-in func, with the sign-off's extraction of each corner. In run r16 the
-arrival lies between 4.471 and 4.733 ns at ss_100C_1v60, 2.470 and 2.636 ns
-at tt_025C_1v80 and 1.600 and 1.734 ns at ff_n40C_1v95, a spread of 0.262,
-0.166 and 0.134 ns. The specification's targets are an insertion of at most
+in func, with the sign-off's extraction of each corner. In run r20 the
+arrival lies between 3.900 and 4.141 ns at ss_100C_1v60, 2.135 and 2.285 ns
+at tt_025C_1v80 and 1.395 and 1.514 ns at ff_n40C_1v95, a spread of 0.241,
+0.150 and 0.119 ns. The specification's targets are an insertion of at most
 5.0 ns at ss_100C_1v60 and a spread of at most 0.3 ns at ss_100C_1v60 and
-ff_n40C_1v95, so both are met. The spread at ss_100C_1v60 meets its target
-only with the sign-off's extraction. With the flow's own parasitics of the
-same database the check gives 0.349 ns (run r16).
+ff_n40C_1v95, so both are met. The check reads the sign-off's extraction;
+the flow's own parasitics keep the database's cut resistances, far below
+the kit's, and are not used for it.
 
 5 Timing model
 ==============
@@ -219,48 +226,50 @@ block's pin the data must arrive, and hold how long after it the data must
 stay, both without uncertainty. Clock-to-output counts from the same edge at
 20 fF. Each figure is the worst of its group.
 
-.. table:: Table 5. Model against block in func, ns (run r16)
+.. table:: Table 5. Model against block in func, ns (run r20)
 
    ==========  ===============  ================  ================  ================
    Ports       Figure           ss_100C_1v60      tt_025C_1v80      ff_n40C_1v95
                                 model / block     model / block     model / block
    ==========  ===============  ================  ================  ================
-   req_valid,  setup            -1.417 / -1.054   -0.862 / -0.663   -0.581 / -0.451
-   req_data    hold             3.412 / 3.576     1.912 / 2.014     1.258 / 1.309
-   map_ready   setup            -0.083 / 0.350    0.006 / 0.241     -0.172 / -0.020
-               hold             2.721 / 2.986     1.550 / 1.698     1.003 / 1.098
-   ts_time,    setup (ts_clk)   1.051 / 1.292     0.510 / 0.639     0.310 / 0.392
-   ts_build    hold (ts_clk)    0.500 / 0.486     0.275 / 0.259     0.182 / 0.160
-   map_valid,  clock-to-output  7.121 / 7.519     3.744 / 3.953     2.402 / 2.536
+   req_valid,  setup            -0.890 / -0.552   -0.562 / -0.378   -0.406 / -0.283
+   req_data    hold             2.891 / 2.976     1.609 / 1.676     1.079 / 1.128
+   map_ready   setup            0.412 / 0.818     0.301 / 0.519     0.019 / 0.162
+               hold             2.257 / 2.499     1.295 / 1.431     0.872 / 0.961
+   ts_time,    setup (ts_clk)   1.146 / 1.345     0.581 / 0.688     0.354 / 0.423
+   ts_build    hold (ts_clk)    0.506 / 0.490     0.267 / 0.264     0.180 / 0.165
+   map_valid,  clock-to-output  6.587 / 6.959     3.436 / 3.631     2.202 / 2.327
    map_data,   max
-   map_kind,   clock-to-output  5.421 / 5.193     2.966 / 2.841     1.927 / 1.845
+   map_kind,   clock-to-output  4.900 / 4.697     2.658 / 2.548     1.742 / 1.669
    map_last    min
-   req_ready   clock-to-output  5.855 / 6.190     3.174 / 3.354     2.040 / 2.156
+   req_ready   clock-to-output  5.249 / 5.554     2.828 / 2.993     1.841 / 1.946
                max
-               clock-to-output  5.852 / 5.598     3.139 / 3.002     2.023 / 1.935
+               clock-to-output  5.246 / 5.022     2.792 / 2.673     1.824 / 1.745
                min
    ==========  ===============  ================  ================  ================
 
-In run r16 the model is the more optimistic in every figure but the hold of
-the timestamp inputs, by 0.16 to 0.43 ns at ss_100C_1v60, 0.10 to 0.24 ns at
-tt_025C_1v80 and 0.05 to 0.15 ns at ff_n40C_1v95. For the timestamp hold it
-is the more pessimistic, by 0.013, 0.016 and 0.022 ns. The difference has two
-parts, which appleby_maps_timing.txt lists for every figure. The 5% derate
-early and late, applied in the block's timing over the clock insertion and
-the path and set aside by the model writer, accounts for 0.11 to 0.39 ns at
-ss_100C_1v60. The port drivers of the sign-off's SDC (buf_2 at the data
-inputs, clkbuf_8 at the clocks), which the model leaves to the top, move the
-block's figures by -0.125 to +0.064 ns at ss_100C_1v60. At the hold checks
+In run r20 the model is the more optimistic in every figure but the hold of
+the timestamp inputs, by 0.085 to 0.406 ns at ss_100C_1v60, 0.067 to 0.218 ns
+at tt_025C_1v80 and 0.049 to 0.142 ns at ff_n40C_1v95. For the timestamp
+hold it is the more pessimistic, by 0.016, 0.003 and 0.015 ns. The
+difference has two parts, which appleby_maps_timing.txt lists for every
+figure. The 5% derate early and late, applied in the block's timing over
+the clock insertion and the path and set aside by the model writer,
+accounts for 0.107 to 0.362 ns at ss_100C_1v60. The port drivers of the
+sign-off's SDC (buf_2 at the data inputs, clkbuf_8 at the clocks), which
+the model leaves to the top, move the block's figures by -0.136 to +0.044
+ns at ss_100C_1v60 at the ports of Table 5, and by -0.156 and +0.230 ns at
+scan_in. At the hold checks
 the buf_2 delays the data by more than the clkbuf_8 delays the clock, so the
 drivers lower the block's hold figure. At the timestamp inputs they lower it
 by more than the derate raises it. Timed without derates and drivers, the
-block gives the model's figures to within 0.1 ps for setup and hold, 4.7 ps
-for clock-to-output at the stream ports and 4.3 ps at scan_out (run r16),
+block gives the model's figures to within 0.1 ps for setup and hold, 3.4 ps
+for clock-to-output at the stream ports and 5.6 ps at scan_out (run r20),
 which ``make views`` checks. The shift models agree with the block in the same way.
 
 At the top, a 5% cell derate on the model's arcs restores the block's
-clock-to-output but for the clkbuf_8 driver (7.121 x 1.05 = 7.48 ns against
-7.52 ns at ss_100C_1v60, run r16). It does not restore setup and hold,
+clock-to-output but for the clkbuf_8 driver (6.587 x 1.05 = 6.92 ns against
+6.96 ns at ss_100C_1v60, run r20). It does not restore setup and hold,
 which are checks: a top timed with the models must add the difference of
 Table 5 to the model's setup and hold, or take the block's figures. Sign-off of the top times the block flat with the netlist,
 the SPEF and the view SDC.
@@ -279,8 +288,8 @@ section 2.2, counted from the mean clock arrival at the block's port
 registers (Table 4). The top's tree must deliver core_clk to the block's pin
 about one insertion earlier than to its own registers on the streams. With
 the pin so balanced the hold figures of Table 5 fall below the mean arrival
-at every corner (3.576 - 4.376 = -0.800 ns for the request stream at
-ss_100C_1v60, run r16), so a top path of zero delay meets hold.
+at every corner (2.976 - 3.817 = -0.841 ns for the request stream at
+ss_100C_1v60, run r20), so a top path of zero delay meets hold.
 
 map_ready is not registered at its pin and drives the enables of the MAP
 output register directly. The framer's ready register therefore starts a
@@ -309,18 +318,19 @@ for VSS). Table 6 gives its result against the limit of 3% per rail, which is
 this level's share of the chip's drop. The drop in the top's grid up to the
 block's edges adds to it and must fit in the top's own share.
 
-.. table:: Table 6. Static IR drop at tt_025C_1v80 on the workload (run r16)
+.. table:: Table 6. Static IR drop at tt_025C_1v80 on the workload (run r20)
 
    ======  =====================  ================  ==============================================
    Rail    Drop                   Limit             Worst point
    ======  =====================  ================  ==============================================
-   VDD     7.04 mV (0.391%)       54 mV (3%)        map store 1 macro, (1,269.37, 971.53) um
-   VSS     6.83 mV (0.379%)       54 mV (3%)        map store 1 macro, (1,269.37, 971.53) um
+   VDD     6.76 mV (0.375%)       54 mV (3%)        map store 1 macro, (1,269.37, 971.53) um
+   VSS     6.55 mV (0.364%)       54 mV (3%)        map store 1 macro, (1,269.37, 971.53) um
    ======  =====================  ================  ==============================================
 
 The power on the workload run of the testbench at tt_025C_1v80, mode func,
-is 131.9 mW (run r16). Of it 94.4 mW is the SRAMs' own figure, 24.8 mW the
-clock network and 0.18 mW leakage. The activity comes from a simulation
+is 124.7 mW (run r20). Of it 94.4 mW is the SRAMs' own figure, 17.5 mW the
+clock network (the sign-off's clock group) and 0.18 mW leakage; release 1.1
+(run r16) drew 131.9 mW, 24.8 mW of it in the clock network. The activity comes from a simulation
 without cell delays, so glitch power is left out.
 
 8 Routing over the block
@@ -347,7 +357,7 @@ core_clk. Table 7 gives the test settings.
    capture    1          0        core_clk, which also clocks the timestamp registers
    =========  =========  =======  ===================================================
 
-The chains hold 1,035 or 1,036 flops each in run r16 (8,283 in all), as the
+The chains hold 1,035 or 1,036 flops each in run r20 (8,283 in all), as the
 project's scan shift simulation of the routed netlist reports. The SRAMs
 are not scanned, and the clock gates pass the clock while scan_en is high. In the RTL
 scan_out is tied low, so that only the routed netlist drives it. A top-level
@@ -362,7 +372,7 @@ are estimates:
 
 - setup and hold slack of every path into or out of an SRAM inside the block
 - the slew at the SRAMs' address, mask and select pins
-- the SRAMs' share of the power (94.4 mW of 131.9 mW in run r16) and so the
+- the SRAMs' share of the power (94.4 mW of 124.7 mW in run r20) and so the
   IR drop
 
 The port figures of Table 5 and the clock insertion of Table 4 do not pass

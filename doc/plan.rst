@@ -582,7 +582,9 @@ The cell counts are release 1.1's. Run r17 (runs/r17-clock-power.rst) has
 clkbuf_1 delay stages, has 96 spine stages, 225 taps, 273 leaf drivers,
 1,032 gates and copies, 113 builder stages, 662 balance stages and 19
 feeds and splits. It is within the budget's total, with the balance still
-1.48 mW over its line and every other level under its own.
+1.48 mW over its line and every other level under its own. Release 1.2
+(run r20, runs/r20-release.rst) is r18's design built again from a clean
+checkout, with the same figures.
 
 The switched capacitance of the network is 72 pF, 31 pF of it pins and
 41 pF wire. The spine stages drive 11 pF, 7.7 pF of it wire, because each

@@ -219,7 +219,8 @@ release 1.1's in the die sizing; that run is open.
 - Release 1.2 is not made yet. ``make signoff`` and ``signoff run
   --release`` in one clean checkout of the head, whose design is r18's,
   were not run. runs/signoff.csv holds r18's figures, and the release
-  bars passed on r18's own database with them.
+  bars passed on r18's own database with them. Both were run since, as
+  run r20 (runs/r20-release.rst), which is release 1.2.
 - The balance of the routed block still adds 662 stages (1.88 mW), over
   its 0.40 mW line in plan Table 12. The spine halves still come out of
   routing up to 0.4 ns from the estimate.

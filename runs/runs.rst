@@ -11,7 +11,9 @@ ss_100C_1v60 in the func mode, hold is the worse of ss_100C_1v60 and
 ff_n40C_1v95, and area is standard-cell area without taps and fill.
 runs/signoff.csv holds the main figures of run r18, written by
 `signoff run --record` on its final database, against which each later
-sign-off is compared.
+sign-off is compared; run r20, the release run of release 1.2, gave the
+same figures, and ``signoff run --record`` on its final database wrote the
+same file.
 
 .. csv-table:: Table 1. Runs
    :header: "Run", "Stage reached", "WNS (ns)", "TNS (ns)", "Hold (ns)", "Overflow", "DRC", "Area (um2)", "Record"
@@ -50,3 +52,4 @@ sign-off is compared.
    "r18b", "clock tree trial of the committed builder, to the tree", "not timed", "not timed", "not timed", "not run", "not routed", "not recorded", "r18-r19-clock-power.rst"
    "r18", "clock power, second attempt: make signoff from a clean checkout (fails on the record alone), then signoff run --record (passes)", "+0.922", "0", "+0.102", "0", "0", "487,784", "r18-r19-clock-power.rst"
    "r19", "clock power, third attempt with RTL clock gates: make signoff from a clean checkout (die 2.3 um narrower; fails on ir, rebuilt and the record)", "+1.605", "0", "+0.097", "0", "0", "488,310", "r18-r19-clock-power.rst"
+   "r20", "release 1.2: make signoff from a clean checkout, signoff run --release", "+0.922", "0", "+0.102", "0", "0", "487,784", "r20-release.rst"

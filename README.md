@@ -13,44 +13,46 @@ MAP message per channel on a 64-bit stream to the downstream framer. The
 block is one flat level, `appleby_maps`, on sky130_fd_sc_hd with a
 yield-approved cell subset and ten 512x32 SRAMs, at 80 MHz.
 
-![Routed layout, run r16](runs/r16/routed.png)
+![Routed layout, run r20](runs/r20/routed.png)
 
-Run r16 as routed: ten SRAMs in three bands, met1 to met4 signal routing and
+Run r20 as routed: ten SRAMs in three bands, met1 to met4 signal routing and
 the met5 supply straps.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure
-measured on run r16, the release run of release 1.1 (see its section
+measured on run r20, the release run of release 1.2 (see its section
 below). Its sign-off ends **SIGNOFF PASS**, and so does `signoff run
 --release`. Every own check passes, the clock check included.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk at ss_100C_1v60 | 12.5 ns, 375 ps setup uncertainty, 5%/10% derates | setup WNS +0.917 ns (func), +5.878 ns (shift), extracted | r16 |
-| Hold at ss and ff | 50 ps uncertainty, no miss | met: +0.478 ns (ss), +0.187 ns (tt), +0.100 ns (ff), both modes | r16 |
-| Shift mode at 20 MHz | setup and hold met | met | r16 |
-| MAP set within 2,600 cycles of the trigger | 2,600 | 877 (heaviest reachable set) | r16, bench test=workload |
-| Cells | about 36,000 (ceiling 72,000) | 35,491 at synthesis; 52,595 placed (4,881 antenna diodes, 1,207 clock balance stages, tree, repair) | r16 |
-| Outline | 1.6:1 at 46% starting utilization, at most 6,970,000 um2 | 3,339.6 x 2,086.24 um (6,967,207 um2), 49.8% routed | r16 |
-| Full scan | 8 chains, balanced to one flop | 8 chains of 1,035 to 1,036; shift simulation on the kit's models passes on the routed netlist | r16 |
-| Cells off the approved subset | 0 | 0 in the routed netlist and in the GDS | r16 |
-| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% lines, 99.26% branches, 100% and 100% | r16 |
-| Routing | met1 to met4, no violation | 0 overflow, 0 router and DRC violations, LVS clean | r16 |
-| Antennas | no violation | 0 nets | r16 |
-| Static IR drop | 3% per rail | 0.39% (7.04 mV), fed at the met5 strap ends only | r16 |
-| Slew and capacitance | Liberty and 0.75 ns (SDC) | met at every corner, capacitance met | r16 |
-| Port registers near the mean clock arrival | within 0.5 ns | met in func (sign-off clocks check); worst over both modes 0.633 ns, in shift, where the bar is 1.5 ns | r16 |
-| Clock insertion (Block Specification, section 6.2) | at most 5.0 ns at ss | 4.471 to 4.733 ns (sign-off extraction, own check) | r16 |
-| Clock arrival spread (section 6.2) | at most 0.3 ns at ss and ff | met: 0.262 ns at ss, 0.134 ns at ff (0.166 ns at tt) | r16 |
-| Clock pin slew at tt | 150 ps | 136 ps | r16 |
-| SRAM input slew (review finding R-B2) | 0.04 ns in the typical view | 0.079 ns worst at ss, 0.038 ns at ff; pins listed under [[timing.macro_pin]] | r16 |
-| Power (tt, workload) | reported | 131.9 mW, 94.4 of it the SRAMs' own figure (estimate) | r16 |
+| core_clk at ss_100C_1v60 | 12.5 ns, 375 ps setup uncertainty, 5%/10% derates | setup WNS +0.922 ns (func), +6.182 ns (shift), extracted | r20 |
+| Hold at ss and ff | 50 ps uncertainty, no miss | met: +0.491 ns (ss), +0.211 ns (tt), +0.102 ns (ff), both modes | r20 |
+| Shift mode at 20 MHz | setup and hold met | met | r20 |
+| MAP set within 2,600 cycles of the trigger | 2,600 | 877 (heaviest reachable set) | r20, bench test=workload |
+| Cells | about 36,000 (ceiling 72,000) | 35,491 at synthesis; 51,281 placed (4,891 antenna diodes, 662 clock balance stages, tree, repair) | r20 |
+| Outline | 1.6:1 at 46% starting utilization, at most 6,970,000 um2 | 3,339.6 x 2,086.24 um (6,967,207 um2), 49.6% routed | r20 |
+| Full scan | 8 chains, balanced to one flop | 8 chains of 1,035 to 1,036; shift simulation on the kit's models passes on the routed netlist | r20 |
+| Cells off the approved subset | 0 | 0 in the routed netlist and in the GDS | r20 |
+| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% lines, 99.26% branches, 100% and 100% | r20 |
+| Routing | met1 to met4, no violation | 0 overflow, 0 router and DRC violations, LVS clean | r20 |
+| Antennas | no violation | 0 nets | r20 |
+| Static IR drop | 3% per rail | 0.38% (6.76 mV), fed at the met5 strap ends only | r20 |
+| Slew and capacitance | Liberty and 0.75 ns (SDC) | met at every corner, capacitance met | r20 |
+| Port registers near the mean clock arrival | within 0.5 ns | met in func (sign-off clocks check, worst 0.098 ns); worst over both modes 0.361 ns, in shift, where the bar is 1.5 ns | r20 |
+| Clock insertion (Block Specification, section 6.2) | at most 5.0 ns at ss | 3.900 to 4.141 ns (sign-off extraction, own check) | r20 |
+| Clock arrival spread (section 6.2) | at most 0.3 ns at ss and ff | met: 0.241 ns at ss, 0.119 ns at ff (0.150 ns at tt) | r20 |
+| Clock pin slew at tt | 150 ps | 130 ps | r20 |
+| SRAM input slew (review finding R-B2) | 0.04 ns in the typical view | 0.077 ns worst at ss, 0.037 ns at ff; pins listed under [[timing.macro_pin]] | r20 |
+| core_clk network power (tt, workload; release 1.2 target) | at most 18.6 mW, 25% under release 1.1's 24.76 mW | 17.55 mW (`make clock-power`, equal to the sign-off's clock figure); flops 10.97 mW (10.99 in release 1.1) | r20 |
+| Power (tt, workload) | reported | 124.7 mW (131.9 in release 1.1), 94.4 of it the SRAMs' own figure (estimate) | r20 |
 
-Figures come from `signoff run` on the final database of r16 and from the
+Figures come from `signoff run` on the final database of r20 and from the
 project's own checks on the same database. Every figure that rests on the
 SRAMs' typical-only view is an estimate. The run records are
-runs/r16-release.rst and, for the clock balance, runs/r15-clock-balance.rst.
+runs/r20-release.rst and, for the clock tree that it carries,
+runs/r17-clock-power.rst and runs/r18-r19-clock-power.rst.
 
 ## Status
 
@@ -70,28 +72,32 @@ failed the sign-off of r15 by 1.6 ps, is met since the ECO stage puts a
 repeater on a data net that the extraction still shows over the limit
 after repair_design. signoff/pending holds no row.
 
-In work since release 1.1: the core_clk network's power. It took 24.76 mW
+Closed since release 1.1: the core_clk network's power. It took 24.76 mW
 of the block's 131.94 mW at tt on the workload in release 1.1 (`make
-clock-power`, plan section 7.1), and the target is 18.6 mW with every other
-target kept. Run r17, the first attempt (a feed for each spine half,
-clkbuf_2 delay stages, the upper tree routed at twice the spacing, stage
-chains of least energy in the balance), took it to 20.21 mW. Run r18, the
-second (leaf drivers, gate copies and taps grouped by the cut that needs
-the fewest drivers, clkbuf_1 delay stages), took it to 17.55 mW, with the
-block at 124.69 mW, setup +0.922 ns at ss, hold +0.102 ns at ff, spread
-0.241, 0.150 and 0.119 ns at ss, tt and ff and 130 ps of clock pin slew
-at tt. Its sign-off failed on the record alone, whose power figure the
-change moved by 2.1%; `signoff run --record` on its final block passed
-every check and wrote runs/signoff.csv. Run r19, the third attempt, added
-RTL clock gates to the mostly idle registers and reached 16.87 mW for the
-network and 117.59 mW for the block, but the smaller netlist narrowed the
-die by 2.3 um, so its sign-off failed on the supply feed points; those
-gates are out of the head again until the outline is held in the die
-sizing. The design at the head of this repository is that of r18, the
-candidate for release 1.2, which is not made yet: a clean `make signoff`
-with `signoff run --release` is still to run. Release 1.1 remains the
-signed-off release. Run records: runs/r17-clock-power.rst and
-runs/r18-r19-clock-power.rst.
+clock-power`, plan section 7.1), and release 1.2 takes it to 17.55 mW
+against a target of 18.6 mW, with every other target kept. Run r17, the
+first attempt (a feed for each spine half, clkbuf_2 delay stages, the upper
+tree routed at twice the spacing, stage chains of least energy in the
+balance), reached 20.21 mW. Run r18, the second (leaf drivers, gate copies
+and taps grouped by the cut that needs the fewest drivers, clkbuf_1 delay
+stages), reached 17.55 mW; its sign-off failed on the record alone, whose
+power figure the change moved by 2.1%, and `signoff run --record` on its
+final block wrote runs/signoff.csv. Run r20, the release run, is r18's
+design from a clean checkout and gives the same figures. Run r19, the
+third attempt, added RTL clock gates to the mostly idle registers and
+reached 16.87 mW for the network and 117.59 mW for the block, but the
+smaller netlist narrowed the die by 2.3 um, so its sign-off failed on the
+supply feed points; those gates are not in release 1.2 and wait for the
+outline to be held in the die sizing. Run records:
+runs/r17-clock-power.rst, runs/r18-r19-clock-power.rst and
+runs/r20-release.rst.
+
+Open after release 1.2, each with its reason in runs/r20-release.rst: the
+balance of the routed tree still adds 662 stages (1.88 mW), since the
+routed spine halves still arrive 0.79 ns apart; no transition target is
+set inside the tree; the antenna repair keeps its 30% margin; the ECO
+stage's repair_design counts antenna diodes as fanout; the balance's
+legalisation leaves out the tie cells' padding.
 
 `make signoff` rebuilds every stage to GDS, balances the clock tree on the
 routed block, runs four rounds of the ECO stage on the result, each on an
@@ -100,6 +106,62 @@ net still over the slew limit, hold repair), runs the sign-off command on the la
 round's result and then the own checks (cell check on netlist and GDS, scan
 shift, four-state simulation, SRAM pin slew, clock tree and their
 selftests), and fails at the end if any of them failed.
+
+## Release 1.2
+
+Release 1.2 is the routed database of run r20: `make signoff` in a clean
+clone of commit 4726bcd, with the locked limits beside it, on seven pinned
+threads (cores 0 to 6, the own checks and views on the same cores), from an
+empty build folder. It ran in one piece in 2 h 41 min and ended with
+**SIGNOFF PASS** (31 checks passed; frozen, levels and faults not
+applicable) and every own check passing. `signoff run
+signoff/appleby_maps.toml --release --out build/signoff/release -j 7` in
+the same checkout, started once `make signoff` had ended, gave **SIGNOFF
+PASS** (31 checks passed) in 24 min 42 s. `make views`, `make views-pins`,
+`make views-slack` and `make views-reference` (the last with commit
+f048ddd, which adds it) were built from the same database.
+
+| Stage of `make signoff` | Outcome | Wall time |
+|---|---|---|
+| flow to the routed block | routed database bit-identical to r18's, GDS equal but for its date stamps | 45 min |
+| clock balance, two rounds | 0.787, 0.297 and 0.240 ns at ss; clock_2 kept, 662 stages | 33 min |
+| four ECO rounds | no repeater; no pin over the slew limit from round two on; hold +0.102 ns at ff | 47 min |
+| `signoff run` | SIGNOFF PASS, 31 checks, the record included | 24 min |
+| clock power and antenna diode reports | written | 1 min |
+| own checks | all pass | 11 min |
+
+The design of 4726bcd is that of commit d868eec (run r18); the commits in
+between change documents and run records only. Every database of r20,
+from synthesis to the final block, is bit-identical to r18's (compared by
+checksum) but one: the global route's intermediate database differs in a
+few bytes, writes the same DEF and the same guides, and the routed block
+after it is again identical. Every figure of the sign-off's report equals
+r18's but the bench's simulation time, so the flow repeats exactly at
+seven threads. runs/signoff.csv holds r18's
+figures, written by `signoff run --record` on r18's final block; r20's
+record check passed against them, and `signoff run --record` on r20's
+final block (SIGNOFF PASS, 30 checks, the record not compared) wrote a
+runs/signoff.csv byte-identical to the committed one. The commits after 4726bcd change documents, run
+records and the `make views-reference` report only.
+
+The core_clk network's power by level at tt on the workload (`make
+clock-power` on the final block, the sign-off's tt extraction and the
+workload's activity; mW, cells in brackets):
+
+| Level | Release 1.1 (r16) | Release 1.2 (r20) |
+|---|---|---|
+| root and trunk | 0.153 | 0.130 |
+| spine feeds and splits | 0.524 | 0.549 (19) |
+| spine stages | 3.221 (118) | 2.364 (96) |
+| taps | 4.403 (317) | 3.795 (225) |
+| tree builder's delay stages | 2.301 (225 clkbuf_8) | 0.386 (113 clkbuf_1) |
+| balance stages | 4.940 (1,207) | 1.877 (662) |
+| leaf drivers | 4.899 (322) | 4.816 (273) |
+| SRAM clock buffers, test clock mux | 0.119 | 0.115 |
+| clock gates and copies | 4.200 (1,288) | 3.513 (1,032) |
+| **core_clk network** | **24.760** | **17.545 (-29.1%)** |
+| flops (internal power) | 10.990 | 10.969 |
+| block (sign-off power_mw) | 131.94 | 124.69 |
 
 ## Release 1.1
 
