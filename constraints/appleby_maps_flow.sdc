@@ -41,7 +41,7 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # ===========================================================================
 # Transition
 # ===========================================================================
-# The SRAM view asks for 0.04 ns at its address, mask and select pins, which
+# The SRAM view asks for 0.04 ns at its address and mask pins, which
 # no drive-8 cell meets. The flow reads a copy of the view without it, those
 # pins are driven from beside them and held to this design limit instead.
 set_max_transition 0.75 [current_design]

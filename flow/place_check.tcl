@@ -166,8 +166,9 @@ foreach corner {slow fast} {
 # ===========================================================================
 # SRAM input transition
 # ===========================================================================
-# Listed, not judged: the address, mask and select pins miss the view's
-# 0.04 ns until their drivers are placed beside them.
+# Listed, not judged: the address and mask pins miss the view's 0.04 ns
+# until their drivers are placed beside them. The select and write-enable
+# pins, which have no limit of their own, are listed and counted with them.
 set sram_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $sram"] \
                  -filter "direction == input && (name =~ addr* || name =~ wmask* || name =~ csb* || name =~ web*)"]
 set slew_report [open $::env(REPORTS_DIR)/sram_pin_slew.rpt w]

@@ -25,12 +25,13 @@ gds   = "$final/6_final.gds"
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef  = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
-# The address, mask and select pins carry a 0.04 ns transition limit in the
-# SRAM's typical view that no cell of the subset meets. A drive-8 buffer
-# beside each pin gives 0.07 ns at ss; the pins are held to the SDC's limit.
+# The address and mask pins (addr0, addr1 and wmask0, 22 on each SRAM) carry
+# a 0.04 ns transition limit in the SRAM's typical view that no cell of the
+# subset meets. A drive-8 buffer beside each pin gives 0.07 ns at ss; the
+# pins are held to the SDC's limit. The select and write-enable pins (csb0,
+# csb1 and web0) carry no limit of their own and are not listed.
 [[timing.macro_pin]]
-name   = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*",
-          "*/u_macro/csb0", "*/u_macro/csb1", "*/u_macro/web0"]
+name   = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
 reason = "0.04 ns pin limit of the typical view, below any drive-8 buffer; each pin has its own buffer beside it"
 
 # ---------------------------------------------------------------------------

@@ -1,12 +1,14 @@
 # ---------------------------------------------------------------------------
 # sram_drivers.tcl : a buffer placed beside each SRAM input
 # ---------------------------------------------------------------------------
-# The address, mask, chip-select and write-enable pins carry a transition
-# limit that only a driver right at the pin comes near. The data pins are
-# driven the same way because the macro states 0.06 um2 of gate on each
-# input: a long wire into one drew up to 90 antenna diodes (run r08), whose
-# load then broke the slew limit. Each input pin gets its own buf_8 just
-# outside the macro edge that holds it, on a net of its own. The flow keeps repair from removing buffers (SKIP_BUFFER_REMOVAL),
+# The address and mask pins (addr0, addr1 and wmask0) carry a 0.04 ns
+# transition limit in the typical view that only a driver right at the pin
+# comes near. The select and write-enable pins (csb0, csb1 and web0) carry
+# no limit of their own and are driven the same way. So are the data pins,
+# because the macro states 0.06 um2 of gate on each input: a long wire into
+# one drew up to 90 antenna diodes (run r08), whose load then broke the slew
+# limit. Each input pin gets its own buf_8 just outside the macro edge that
+# holds it, on a net of its own. The flow keeps repair from removing buffers (SKIP_BUFFER_REMOVAL),
 # and buf_8 is the largest buffer of the view, so repair cannot take the
 # driver away. dont_touch is not used: hold repair stops with RSZ-3009 on
 # a net whose only load is a dont_touch cell.
