@@ -43,10 +43,10 @@ plusargs, as the sign-off names it.
    |            | -0.5 ns at ss.                     |          |                                        |                                    |
    +------------+------------------------------------+----------+----------------------------------------+------------------------------------+
    | R-B2       | The 0.04 ns transition limit of    | serious  | A driver is placed by script beside    | slew at every SRAM input pin at    |
-   |            | the 220 SRAM address, mask and     |          | each pin, with halos of a few um on    | ss_100C_1v60 and ff_n40C_1v95      |
-   |            | chip-select pins is out of reach.  |          | pin edges. The flow reads a copy of    | after routing, in the routing run  |
-   |            | buf_8 gives 59 ps and clkbuf_8 74  |          | the view without the limit, and pins   | record                             |
-   |            | ps into a bare pin.                |          | that still miss are listed under       |                                    |
+   |            | the 220 SRAM address and mask pins |          | each pin, with halos of a few um on    | ss_100C_1v60 and ff_n40C_1v95      |
+   |            | (addr0, addr1 and wmask0) is out   |          | pin edges. The flow reads a copy of    | after routing, in the routing run  |
+   |            | of reach. buf_8 gives 59 ps and    |          | the view without the limit, and pins   | record                             |
+   |            | clkbuf_8 74 ps into a bare pin.    |          | that still miss are listed under       |                                    |
    |            |                                    |          | [[timing.macro_pin]] and held to the   |                                    |
    |            |                                    |          | SDC's limit.                           |                                    |
    +------------+------------------------------------+----------+----------------------------------------+------------------------------------+

@@ -58,7 +58,9 @@ Both streams use valid and ready. A beat transfers at a rising edge of
 core_clk at which valid and ready are both high. Once map_valid is high,
 map_valid, map_data, map_kind and map_last hold their values until that beat
 has transferred. req_ready can fall without a transfer, because it is a
-registered signal that tells whether the input FIFO has room.
+registered signal that tells whether the input FIFO has room. The request
+source may lower req_valid or change req_data before its beat has
+transferred.
 
 ts_time and ts_build are sampled at every rising edge of ts_clk. The scan
 ports are used only when test_mode is high.
@@ -180,7 +182,9 @@ CONTENTION sets contention region 0 or 1 of a channel, and a length of 0
 switches the region off. A minislot count or a length above 16,383 is
 acknowledged with RANGE and changes nothing. Otherwise the packet is applied
 and acknowledged with OK. GLOBAL sets the SID base and the MAP lead and is
-acknowledged with OK. A packet of an unknown type is acknowledged with
+acknowledged with OK. The SID base must lie from 1 to 15,360, so that every
+data grant carries a unicast SID (1 to 0x3DFF). The block does not check it.
+A packet of an unknown type is acknowledged with
 UNKNOWN and changes nothing.
 
 When a configuration packet takes effect relative to a build is given in
@@ -454,11 +458,12 @@ IEs.
 --------------------
 
 A trigger is dropped, and sets the overrun flag, when it comes while a build
-is in progress or during the reset sweep. A build is in progress from its
-trigger to the transfer of its MAP set's last beat. A trigger whose T lies
-less than 6 cycles before that transfer, or less than 6 cycles before
-req_ready rises at the end of the sweep, may be taken or dropped, and either
-outcome is correct.
+is in progress or during the reset sweep from the fourth core_clk rising edge
+after the release (section 9.1). A build is in progress from its trigger to
+the transfer of its MAP set's last beat. A trigger whose T lies from 5 cycles
+before that transfer up to the edge of the transfer, or from 5 cycles before
+the first edge at which req_ready is high after the sweep up to that edge,
+may be taken or dropped, and either outcome is correct.
 
 8 Timestamp crossing
 ====================
@@ -527,16 +532,19 @@ following effects at once:
 
 After release the flow table is swept to 0 in 512 cycles, which disables
 every flow and clears every state word. req_ready stays low until the sweep
-ends. It is first high at the 516th core_clk rising edge after the release,
-counting the two edges of the reset synchroniser, the 512 sweep writes and the
-registered ready. A REQUEST offered in the
-first cycle after release is therefore not accepted. A trigger during the
-sweep is dropped and sets the overrun flag (section 7.4).
+ends. It is first high at the 517th core_clk rising edge after the release,
+counting the two edges of the reset synchroniser, the 512 sweep writes, the
+end of the sweep and the registered ready. A REQUEST offered in the first
+cycle after release is therefore not accepted. A trigger with T from the
+fourth edge after the release to the end of the sweep is dropped and sets the
+overrun flag (section 7.4).
 
-The timestamp side keeps running. A trigger whose ts_clk edge falls while
-core_rst_n is low is either ignored or dropped with the overrun flag, since
-the core side may see the pending toggle change only after release. Either
-outcome is correct.
+The timestamp side keeps running, and the core side restarts its toggle
+synchroniser from 0 at the release. A trigger with T from the assertion of
+core_rst_n up to the third core_clk rising edge after the release is
+therefore either ignored or dropped with the overrun flag, and so is a
+trigger whose ts_clk edge came before the assertion when no other ts_clk edge
+follows it before that third edge. Either outcome is correct.
 
 Two cycles are enough because assertion clears, without a clock, every core
 register that holds state, and the registers without a reset are qualified
@@ -604,12 +612,14 @@ or one port, and states whether their order is free.
    +----------------------------------+------------------------------------------------------+----------------------+
    | trigger during a build           | Dropped, overrun flag in the next MAP set's headers. | not applicable       |
    +----------------------------------+------------------------------------------------------+----------------------+
-   | trigger during the reset sweep   | Dropped, overrun flag in the next MAP set's headers. | not applicable       |
+   | trigger during the reset sweep,  | Dropped, overrun flag in the next MAP set's headers  | not applicable       |
+   | T from the fourth edge after the | (section 7.4).                                       |                      |
+   | release                          |                                                      |                      |
    +----------------------------------+------------------------------------------------------+----------------------+
    | trigger near the end of a build  | Taken or dropped (section 7.4).                      | either outcome       |
    | or of the sweep                  |                                                      |                      |
    +----------------------------------+------------------------------------------------------+----------------------+
-   | trigger while core_rst_n is low  | Ignored, or dropped with the overrun flag (section   | either outcome       |
+   | trigger around a core reset      | Ignored, or dropped with the overrun flag (section   | either outcome       |
    |                                  | 9.1).                                                |                      |
    +----------------------------------+------------------------------------------------------+----------------------+
    | trigger with no valid timestamp  | Ignored, no flag.                                    | not applicable       |

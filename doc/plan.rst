@@ -86,7 +86,9 @@ four core_clk cycles (50 ns) after the toggle changes. The word's paths to the
 capture registers are bounded by a maximum delay of one core_clk period,
 without clock latency, and their hold checks are removed, because the
 synchroniser puts at least two core_clk edges between the toggle change and
-the capture.
+the capture. That does not hold for the first capture after the release of
+core reset, which falls in the reset sweep, where the captured word reaches
+only the overrun flag and is captured again, settled, two edges later.
 
 2.2 Port budgets
 ----------------
@@ -233,26 +235,34 @@ IEs. The first is an upper bound that no traffic reaches.
 
 .. table:: Table 5. Cycle budget of a MAP set
 
-   ============================================================  ============  ==========
-   Phase                                                         240 IEs each  575 IEs
-   ============================================================  ============  ==========
-   trigger crossing                                              4             4
-   drain and reservation, full FIFO                              12            12
-   pass                                                          512           512
-   pipeline (read 2, token 3, chain entry 2, chain 16, write 3)  26            26
-   null IE and header prefetch                                   4             4
-   emission (16 headers and the IE beats)                        1,936         311
-   total                                                         2,494         869
-   ============================================================  ============  ==========
+   ==============================================  ============  ==========
+   Phase                                           240 IEs each  575 IEs
+   ==============================================  ============  ==========
+   trigger crossing                                4             4
+   drain, full FIFO and full acknowledge queue     9             9
+   reservation                                     7             7
+   pass                                            512           512
+   pipeline to the last write-back                 29            29
+   null IE                                         4             4
+   emission start, to the first header             9             9
+   emission (16 headers and the IE beats)          1,936         311
+   total                                           2,510         885
+   ==============================================  ============  ==========
 
-The drain row allows for the input register and a full 8-entry FIFO, nine
-beats of which the last is processed at cycle 11 or 12. At capacity the
+Each row runs from the edge at which the build controller enters the phase
+to the edge at which it enters the next; the emission row counts one cycle a
+beat, the first header's included. The crossing takes 3 cycles, or 4 when the
+synchroniser takes the toggle a cycle later (Appleby-MAPS Interface
+Specification, section 7.1). The drain row is that of a full input register
+and FIFO, nine beats, with the acknowledge queue full and map_ready high from
+the trigger; with nothing queued the drain takes 2 cycles. At capacity the
 emission is 16 headers and 16 x 120 IE beats. At the reachable bound, a
 channel with n IEs takes ceil(n/2) beats, so 575 IEs need at most
 (575 + 15) / 2 = 295 IE beats when 15 channels hold an odd count. Both totals
 are within the throughput limit of the Appleby-MAPS Interface Specification,
 section 7.3. The measured figure is FIGURE map_cycles of the bench run
-test=workload, which is kept in the run records.
+test=workload, which is kept in the run records: its set has 575 IEs in 288
+IE beats.
 
 5 Memories
 ==========
@@ -289,8 +299,8 @@ Table 7 gives where the pins of each port lie on the unrotated macro.
    port 1, read               addr1[8:7]                          bottom edge
    =========================  ==================================  ==========================
 
-The address, mask and chip-select pins (220 in all) carry a 0.04 ns
-transition limit in the typical view. It is measured from 10% to 90%, while
+The address and mask pins (addr0, addr1 and wmask0, 220 in all) carry a
+0.04 ns transition limit in the typical view. It is measured from 10% to 90%, while
 the cells are characterised from 20% to 80%, and no drive-8 buffer meets it.
 Each such pin is driven by a cell that the flow places beside it. The flow
 reads a run-time copy of the view without that limit, and the SDC sets its

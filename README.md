@@ -30,7 +30,7 @@ below). Its sign-off ends **SIGNOFF PASS**, and so does `signoff run
 | core_clk at ss_100C_1v60 | 12.5 ns, 375 ps setup uncertainty, 5%/10% derates | setup WNS +0.922 ns (func), +6.182 ns (shift), extracted | r20 |
 | Hold at ss and ff | 50 ps uncertainty, no miss | met: +0.491 ns (ss), +0.211 ns (tt), +0.102 ns (ff), both modes | r20 |
 | Shift mode at 20 MHz | setup and hold met | met | r20 |
-| MAP set within 2,600 cycles of the trigger | 2,600 | 877 (heaviest reachable set) | r20, bench test=workload |
+| MAP set within 2,600 cycles of the trigger | 2,600 | 877 measured, on a 575-IE set in 288 IE beats with the input FIFO full at the trigger and map_ready high from it; at most 885 by the cycle budget of the Block Specification, section 4.5 (295 IE beats) | r20, bench test=workload |
 | Cells | about 36,000 (ceiling 72,000) | 35,491 at synthesis; 51,281 placed (4,891 antenna diodes, 662 clock balance stages, tree, repair) | r20 |
 | Outline | 1.6:1 at 46% starting utilization, at most 6,970,000 um2 | 3,339.6 x 2,086.24 um (6,967,207 um2), 49.6% routed | r20 |
 | Full scan | 8 chains, balanced to one flop | 8 chains of 1,035 to 1,036; shift simulation on the kit's models passes on the routed netlist | r20 |
