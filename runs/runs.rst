@@ -13,7 +13,7 @@ runs/signoff.csv holds the main figures of run r18, written by
 `signoff run --record` on its final database, against which each later
 sign-off is compared; run r20, the release run of release 1.2, gave the
 same figures, and ``signoff run --record`` on its final database wrote the
-same file.
+same file. Run r21 rebuilt that database and gave the same figures again.
 
 .. csv-table:: Table 1. Runs
    :header: "Run", "Stage reached", "WNS (ns)", "TNS (ns)", "Hold (ns)", "Overflow", "DRC", "Area (um2)", "Record"
@@ -53,3 +53,4 @@ same file.
    "r18", "clock power, second attempt: make signoff from a clean checkout (fails on the record alone), then signoff run --record (passes)", "+0.922", "0", "+0.102", "0", "0", "487,784", "r18-r19-clock-power.rst"
    "r19", "clock power, third attempt with RTL clock gates: make signoff from a clean checkout (die 2.3 um narrower; fails on ir, rebuilt and the record)", "+1.605", "0", "+0.097", "0", "0", "488,310", "r18-r19-clock-power.rst"
    "r20", "release 1.2: make signoff from a clean checkout, signoff run --release", "+0.922", "0", "+0.102", "0", "0", "487,784", "r20-release.rst"
+   "r21", "release 1.2 with the SRAM pin entry of the sign-off narrowed: make signoff from a clean checkout, signoff run --release", "+0.922", "0", "+0.102", "0", "0", "487,784", "r21-sram-pin-entry.rst"

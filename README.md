@@ -23,7 +23,9 @@ the met5 supply straps.
 The table gives each target of the specification against the figure
 measured on run r20, the release run of release 1.2 (see its section
 below). Its sign-off ends **SIGNOFF PASS**, and so does `signoff run
---release`. Every own check passes, the clock check included.
+--release`. Every own check passes, the clock check included. Run r21
+rebuilt the same database with the sign-off configuration of commit
+279702c and gave the same figures and both verdicts (section Release 1.2).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -44,7 +46,7 @@ below). Its sign-off ends **SIGNOFF PASS**, and so does `signoff run
 | Clock insertion (Block Specification, section 6.2) | at most 5.0 ns at ss | 3.900 to 4.141 ns (sign-off extraction, own check) | r20 |
 | Clock arrival spread (section 6.2) | at most 0.3 ns at ss and ff | met: 0.241 ns at ss, 0.119 ns at ff (0.150 ns at tt) | r20 |
 | Clock pin slew at tt | 150 ps | 130 ps | r20 |
-| SRAM input slew (review finding R-B2) | 0.04 ns in the typical view | 0.077 ns worst at ss, 0.037 ns at ff; pins listed under [[timing.macro_pin]] | r20 |
+| SRAM address and mask pin slew (review finding R-B2) | 0.04 ns in the typical view, on addr0, addr1 and wmask0 (220 pins) | 0.077 ns worst at ss, 0.037 ns at ff; the 220 pins are listed under [[timing.macro_pin]] and held to the SDC's 0.75 ns | r21 |
 | core_clk network power (tt, workload; release 1.2 target) | at most 18.6 mW, 25% under release 1.1's 24.76 mW | 17.55 mW (`make clock-power`, equal to the sign-off's clock figure); flops 10.97 mW (10.99 in release 1.1) | r20 |
 | Power (tt, workload) | reported | 124.7 mW (131.9 in release 1.1), 94.4 of it the SRAMs' own figure (estimate) | r20 |
 
@@ -162,6 +164,17 @@ workload's activity; mW, cells in brackets):
 | **core_clk network** | **24.760** | **17.545 (-29.1%)** |
 | flops (internal power) | 10.990 | 10.969 |
 | block (sign-off power_mw) | 131.94 | 124.69 |
+
+Run r21 is the sign-off of the same release with the entry of
+[[timing.macro_pin]] narrowed to the 220 SRAM pins that carry the view's
+0.04 ns limit (addr0, addr1 and wmask0; csb0, csb1 and web0 carry none):
+`make signoff` in a clean clone of commit 279702c, the same command on
+seven pinned threads from an empty build folder, on a machine without r20's
+build. It rebuilt the release database with r20's figures, clock power and
+antenna reports and layout picture, and ended with **SIGNOFF PASS** (31
+checks passed) and every own check passing in 3 h 22 min; `signoff run
+--release` in the same checkout gave **SIGNOFF PASS** (31 checks passed) in
+35 min (runs/r21-sram-pin-entry.rst).
 
 ## Release 1.1
 
