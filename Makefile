@@ -134,7 +134,7 @@ own-selftest:
 # function steps run on CI_CPUS beside the layout steps, whose flow is
 # pinned to FLOW_CPUS, since global placement keeps fewer than two cores
 # busy. Their logs are shown once both halves have ended.
-CI_FUNCTION := signoff-function bench model-check model-cases
+CI_FUNCTION := signoff-function bench model-check model-cases directed directed-selftest check-xprop
 CI_LAYOUT   := ci-place selftest signoff-early
 CI_CPUS     ?= 0-6
 CI_DIR      := $(BUILD)/ci

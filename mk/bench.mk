@@ -76,3 +76,31 @@ model-expected:
 	    $(PYTHON) model/appleby_maps_model.py predict $$trace; } > $${trace%.trace}.expected || exit 1; \
 	  echo "$${trace%.trace}.expected"; \
 	done
+
+# Directed benches of tests/ on the RTL, four-state (Icarus); each passes
+# only on its DIRECTED PASS line
+DIRECTED_DIR     := $(BENCH_DIR)/directed
+DIRECTED_BENCHES := overrun_reset_tb
+DIRECTED_RUN     := $(PYTHON) scripts/directed_sim.py
+
+.PHONY: directed directed-selftest
+
+directed:
+	@mkdir -p $(DIRECTED_DIR)
+	@status=0; for bench in $(DIRECTED_BENCHES); do \
+	  $(DIRECTED_RUN) --bench $$bench --work $(DIRECTED_DIR)/$$bench > $(DIRECTED_DIR)/$$bench.log 2>&1 || status=1; \
+	  grep -E '^(DIRECTED|directed_sim: (FAIL|.* PASS$$))' $(DIRECTED_DIR)/$$bench.log; \
+	done; exit $$status
+
+# The build controller without the reset of its pending overrun flag must
+# fail the overrun bench at the first MAP set after the core reset
+directed-selftest:
+	@mkdir -p $(DIRECTED_DIR)/selftest
+	sed -f tests/cases/overrun_pending_reset.sed rtl/maps_build_ctrl.sv > $(DIRECTED_DIR)/selftest/maps_build_ctrl.sv
+	test $$(diff rtl/maps_build_ctrl.sv $(DIRECTED_DIR)/selftest/maps_build_ctrl.sv | grep -c '^<') -eq 1
+	! $(DIRECTED_RUN) --bench overrun_reset_tb --work $(DIRECTED_DIR)/selftest/run \
+	  --replace rtl/maps_build_ctrl.sv=$(DIRECTED_DIR)/selftest/maps_build_ctrl.sv > $(DIRECTED_DIR)/selftest.log 2>&1
+	grep '^DIRECTED FAIL' $(DIRECTED_DIR)/selftest.log
+	grep -q '^DIRECTED FAIL D, first after the core reset: overrun flag set in 16 of 16 headers' $(DIRECTED_DIR)/selftest.log
+	grep -qx 'directed_sim: FAIL overrun_reset_tb' $(DIRECTED_DIR)/selftest.log
+	@echo "directed-selftest: the build controller without the reset of its pending overrun flag was rejected"

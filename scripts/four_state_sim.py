@@ -11,8 +11,12 @@ import sys
 import time
 
 
+# The name in front of every line that a run prints; directed_sim.py sets its own.
+PROGRAM = "four_state_sim"
+
+
 def fail(message):
-    print(f"four_state_sim: FAIL {message}")
+    print(f"{PROGRAM}: FAIL {message}")
     sys.exit(1)
 
 
@@ -110,7 +114,8 @@ def write_register_checks(path, registers):
 # ===========================================================================
 # Icarus runs
 # ===========================================================================
-def simulate(label, name, sources, work, seed, include):
+def simulate(label, name, sources, work, seed, include, bench="four_state_tb", verdict="XPROP"):
+    """Compiles and runs tests/<bench>.sv on the sources; True when its last verdict line is <verdict> PASS."""
     pdk = os.environ.get("PDK_ROOT", "/opt/pdk")
     kit = f"{pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog"
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -119,10 +124,12 @@ def simulate(label, name, sources, work, seed, include):
 
     # Compile
     # The kit cells stand for the clock gate and clock mux wrappers' cells.
-    bench = os.path.join(root, "tests", "four_state_tb.sv")
-    program = os.path.join(work, f"four_state_{label}.vvp")
-    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=", "-I", include, "-s", "four_state_tb",
-               "-o", program, f"{kit}/primitives.v", f"{kit}/sky130_fd_sc_hd.v", sram] + sources + [bench]
+    # The benches include tests/port_harness.svh.
+    tests = os.path.join(root, "tests")
+    program = os.path.join(work, f"{bench}_{label}.vvp")
+    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=", "-I", include, "-I", tests, "-s", bench,
+               "-o", program, f"{kit}/primitives.v", f"{kit}/sky130_fd_sc_hd.v", sram] + sources + \
+              [os.path.join(tests, f"{bench}.sv")]
     result = subprocess.run(command, capture_output=True, text=True)
     log = os.path.join(work, f"compile_{label}.log")
     with open(log, "w") as handle:
@@ -130,7 +137,7 @@ def simulate(label, name, sources, work, seed, include):
     messages = (result.stdout + result.stderr).splitlines()
     sorry = sorted(set(line for line in messages if "sorry:" in line))
     for line in sorry:
-        print(f"four_state_sim: Icarus limitation: {line}")
+        print(f"{PROGRAM}: Icarus limitation: {line}")
     if result.returncode != 0:
         for line in messages:
             if "error" in line.lower():
@@ -148,14 +155,34 @@ def simulate(label, name, sources, work, seed, include):
     run_log = os.path.join(work, f"run_{label}.log")
     with open(run_log, "w") as handle:
         handle.write(output)
-    print(f"four_state_sim: {name} run, {time.time() - start:.0f} s, log {run_log}")
-    lines = [line for line in output.splitlines() if line.startswith("XPROP")]
+    print(f"{PROGRAM}: {name} run, {time.time() - start:.0f} s, log {run_log}")
+    lines = [line for line in output.splitlines() if line.startswith(verdict)]
     for line in lines:
         print(line)
-    if result.returncode != 0 or not lines or lines[-1] not in ("XPROP PASS", "XPROP FAIL"):
+    if result.returncode != 0 or not lines or lines[-1] not in (f"{verdict} PASS", f"{verdict} FAIL"):
         print(output[-2000:])
         fail(f"the {name} simulation did not finish (exit {result.returncode})")
-    return lines[-1] == "XPROP PASS"
+    return lines[-1] == f"{verdict} PASS"
+
+
+def design_sources(replace):
+    """The RTL files of design.json, and the same list with each RTL=COPY pair of replace swapped in."""
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    design = json.load(open(os.path.join(root, "design.json")))
+    design_files = [os.path.join(root, name) for name in design["files"]]
+    files = list(design_files)
+    for pair in replace:
+        if "=" not in pair:
+            fail(f"--replace {pair} is not RTL=COPY")
+        original, copy = pair.split("=", 1)
+        original = os.path.join(root, original)
+        if original not in files:
+            fail(f"{original} is not an RTL file of design.json")
+        if not os.path.isfile(copy):
+            fail(f"{copy} does not exist")
+        files[files.index(original)] = os.path.abspath(copy)
+        print(f"{PROGRAM}: {os.path.relpath(original, root)} replaced by {copy}")
+    return design_files, files
 
 
 def main():
@@ -166,17 +193,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
-    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-    design = json.load(open(os.path.join(root, "design.json")))
-    design_files = [os.path.join(root, name) for name in design["files"]]
-    files = list(design_files)
-    for pair in args.replace:
-        original, copy = pair.split("=", 1)
-        original = os.path.join(root, original)
-        if original not in files:
-            fail(f"{original} is not an RTL file of design.json")
-        files[files.index(original)] = os.path.abspath(copy)
-        print(f"four_state_sim: {os.path.relpath(original, root)} replaced by {copy}")
+    design_files, files = design_sources(args.replace)
     os.makedirs(args.work, exist_ok=True)
 
     # Netlists

@@ -214,6 +214,7 @@ run record.
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | self-checking top-level testbench |
 | model/ | reference model (Python) |
+| tests/ | four-state bench, directed benches and the port harness that they include |
 | tests/cases/ | project-written traces and check inputs |
 | constraints/ | SDC for the func and shift modes, and the flow's SDC |
 | flow/ | OpenROAD-flow-scripts settings and the project's Tcl hooks |
@@ -237,7 +238,8 @@ The test command, which CI runs:
     make ci
 
 It runs `signoff` on the lock, design, bench, coverage and mutants, the
-bench and model outside sign-off on cores 0 to 6, and beside them the flow
+bench and model outside sign-off, the directed bench with its selftest and
+the four-state simulation on cores 0 to 6, and beside them the flow
 through placement (pinned to FLOW_CPUS, cores 7 to 14), the check selftests
 and `signoff run --early` on the placed database. Other targets:
 `make kit` (restricted view), `make synth floorplan place cts grt route
@@ -246,8 +248,12 @@ before it), `make eco` (one ECO round on the routed block, into another
 results folder), `make clock-balance` (the clock balance rounds on the
 routed block), `make signoff-eco` (the four ECO rounds of `make signoff`),
 `make views` (hand-off views of the final block into build/views/), `make bench`,
-`make model-check`, `make check-place`, `make check-floorplan`,
-`make check-cells`, `make selftest`, the own checks
+`make model-check`, `make directed` (the directed benches of tests/ on the
+RTL in Icarus: the overrun flag across dropped triggers and a core reset),
+`make directed-selftest` (the same bench on a build controller whose
+pending overrun flag has lost its reset, which must fail),
+`make check-place`, `make check-floorplan`, `make check-cells`,
+`make selftest`, the own checks
 `make check-scan check-xprop check-sram-slew check-clocks checks-selftest`,
 `make clock-tap-spread` and `make clock-stages` (reports of the core_clk
 arrival between and within the taps and by tree stage, which judge
